@@ -131,7 +131,7 @@ failing case, severity, fix and cover.
        neck, and R0 to P4 stay in the west half (section 10.3).
      - trial placement run record (congestion, region density), floorplan
        check (P2 to P4 placement)
-     - open: the datapath stays west, but placement overflows by 90,269 (r03); moving P3 and P4 south tripled it
+     - open: the SRAM columns of r04 cut the overflow to 21,253, but 2,324 nets still cross the neck (rows F1, F2)
    * - B2
      - A clock gate, an OR2 and an AO22 scan multiplexer took 185 ps at SS
        ahead of the core tree. With a tree of 260 to 300 ps, the insertion
@@ -249,3 +249,73 @@ failing case, severity, fix and cover.
        tested with that profile.
      - ``+test=workload_lo``, ``+test=switch``, rate-switch simulation
      - passes (c9c5fcd)
+
+2 Floorplan Change Review
+=========================
+
+The SRAM array was changed from two rows of mirrored pairs to three columns
+of macros in MY (specification section 10.5, run r04), because the rows
+ordered the window along x and the rotators along y. The change was reviewed
+like the plan, by a reader who had no part in it and got only the
+requirements, the plan and the change. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 15 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The neck has about 1,373 usable M4 and M6 tracks, and 2,324 nets
+       were measured across it, against the plan's 680.
+     - serious
+     - A fence holding the west cells west of the neck was tried (r04, v6).
+       It raised the crossings to 3,436 and the overflow to 164,100, so the
+       floorplan keeps no fence.
+     - route estimate (r04), routing runs
+     - open
+   * - F2
+     - The global router put wires in the notch next to the neck, which
+       belongs to the FEC encoder, so the overflow figure was optimistic.
+     - serious
+     - Every routing layer up to M7 is obstructed over the notch in the
+       floorplan stage.
+     - floorplan check (notch), routing runs
+     - fixed in the flow, effect not yet measured
+   * - F3
+     - The top macros reach y = 108 um, 0.27 um above the core's north
+       edge.
+     - serious
+     - None. The macros lie inside the die, and the core margin exists only
+       so that the rails' vias are not on the die edge. The placement gates
+       and the early sign-off pass with them.
+     - placement gates (macro legality), sign-off
+     - accepted
+   * - F4
+     - The farthest clock sinks (the north-west SRAMs and ingress flops) are
+       185 to 206 um from roots at the inner corner, not 110 um. At about
+       0.8 ps/um of buffered wire, the 90 ps trunk covers about 112 um.
+     - serious
+     - The trees are built and measured against 350 +/- 35 ps. If they miss,
+       the clk_otn root moves under the ingress strip (section 11).
+     - insertion delay and skew measurement, CTS run
+     - open
+   * - F5
+     - The 2.16 um rows in the channels are enclosed by halos, and one M5
+       strap offset cannot feed both channels.
+     - minor
+     - None yet. The placement gate finds every supply shape connected.
+     - placement gates (supplies), sign-off power grid
+     - open until the routed sign-off
+   * - F6
+     - The 512 tied write-mask pins would draw one tie net across the
+       columns on M6.
+     - minor
+     - None needed. The repair stage places one tie cell beside each
+       write-mask pin, in the channel rows.
+     - placement (512 ties beside the macros)
+     - closed

@@ -617,12 +617,12 @@ below.
 =================================  ==============================================
 Content                            Place
 =================================  ==============================================
-Ingress strip                      west edge beside the SRAM array, pins in the
-                                   bit order of the SRAMs
-SRAM array                         north-west of the west half, flush with the
-                                   north edge
-Read side, window, shifters,       west half, south of and beside the SRAM array,
-merge (R0 to P4)                   ending at the neck
+Ingress strip                      along the west edge, pins in the order of
+                                   the SRAM write-data pins
+SRAM array                         three columns west of the datapath, flush
+                                   with the north edge
+Read side, window, shifters,       west half, east of the SRAM array, ending at
+merge (R0 to P4)                   the neck
 Egress strip and credit logic      east edge of the south leg
 (P5)
 rate_match, core_control,          south leg, west of the egress strip
@@ -663,11 +663,22 @@ North, notch edges                 none
 10.5 Macros
 -----------
 
-The eight SRAMs stand in two rows flush with the north edge. Each row holds
-two mirrored pairs, with the left macro of a pair in MY and the right one in
-R0 and a pin channel between them. The pin edges of four macros then face
-each vertical channel. The array is 67.2 um high. Each macro is placed in R0
-or MY only, and the channel widths follow from the pin counts.
+The eight SRAMs stand in three columns flush with the north edge, SRAMs 5, 2
+and 0 in the west column, 6, 3 and 1 in the middle and 7 and 4 in the east
+column, listed from the north. Every macro is placed in MY, so its pins face
+east into a 4.32 um channel, and the macros of a column abut. SRAM i holds
+bits 64i to 64i+63, so the word's bits run south to north through the array,
+and the window and the shifters east of it keep that order along y. The
+rotator stages then run on the vertical layers, which have the spare tracks.
+
+Write data reaches a column over the macros west of its channel on M6, and
+read data leaves over the columns east of it. Each column is crossed by the
+512 data nets and the addresses, which take about half of the M6 tracks over
+a column of three macros and three quarters over the column of two, after
+the grid and the router's reserve. The channels carry vias and
+the hold delay cells of the SRAM inputs. The previous arrangement, two rows
+of mirrored pairs, ordered the window along x and overflowed at global
+route (run r04).
 
 10.6 Power grid
 ---------------

@@ -60,6 +60,15 @@ utl::info FLW 101 "Scan flops swapped: $swapped"
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The router sees the bounding box, so every routing layer is obstructed
+# over the notch to keep wires out of the encoder's area.
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[[$db getTech] findLayer $max_routing_layer] getRoutingLevel]} {
+    odb::dbObstruction_create $block $layer [dbu $notch_x0] [dbu $notch_y0] [dbu $notch_x1] [dbu $notch_y1]
+  }
+}
+
 # ============================================================================
 # Utilization over the L
 # ============================================================================

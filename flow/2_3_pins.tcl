@@ -45,23 +45,32 @@ proc place_edge {edge names start step} {
 # West: ingress
 # ============================================================================
 
-# Data bits run from bit 511 at the north edge down, so each macro row has
-# its own 256 bits beside it and every SRAM's 64 bits in its pin order.
-set ingress_data {}
-for {set bit 511} {$bit >= 0} {incr bit -1} {
-  lappend ingress_data "otn_data\[$bit\]"
+# Each data pin sits in the order of the write-data pin that its bit
+# reaches, from the south up, so the ingress registers lie on the way to
+# their SRAM. Three columns share each height, so their bits interleave.
+set ordered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  regexp {u_sram_(\d+)} [$inst getName] -> index
+  for {set bit 0} {$bit < 64} {incr bit} {
+    set box [[$inst findITerm "wdata_in\[$bit\]"] getBBox]
+    set data_bit [expr {64 * $index + $bit}]
+    lappend ordered [list [$box yMin] [$box xMin] "otn_data\[$data_bit\]"]
+  }
 }
-set ingress_control {}
-for {set bit 7} {$bit >= 0} {incr bit -1} {
+set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+set ingress_data [lmap entry $ordered {lindex $entry 2}]
+
+set ingress_control {otn_valid}
+for {set bit 0} {$bit < 8} {incr bit} {
   lappend ingress_control "otn_tag\[$bit\]"
 }
-lappend ingress_control otn_valid
 
-set macro_height [um [[[ord::get_db] findMaster $macro_master] getHeight]]
-set array_bottom [expr {$outline_height - 2 * $macro_height}]
-set west_step [expr {($outline_height - 0.5 - $array_bottom) / [llength $ingress_data]}]
-set end [place_edge west $ingress_data [expr {$outline_height - 0.5}] -$west_step]
-place_edge west $ingress_control $end -$west_step
+set west_pins [concat $ingress_control $ingress_data]
+set west_step [expr {($outline_height - 1.0) / [llength $west_pins]}]
+place_edge west $west_pins 0.5 $west_step
 
 # ============================================================================
 # East of the south leg: egress

@@ -75,21 +75,24 @@ set utilization_band    3.0
 set macro_master   fakeregfile_128x64
 set macro_pattern  {u_elastic_buffer.u_sram_*.u_macro}
 
-# Slots west to east, top row first. Each row is two pairs (MY, channel, R0),
-# and the pairs abut at their pinless backs.
-set macro_slots {
-  {4 MY} {5 R0} {6 MY} {7 R0}
-  {0 MY} {1 R0} {2 MY} {3 R0}
+# Columns west to east, each listed from the north edge down. Every macro
+# is in MY, so its pins face east, and the SRAMs are stacked in the bit
+# order of the word, which the shifters then keep along y.
+set macro_orientation  MY
+set macro_columns {
+  {5 2 0}
+  {6 3 1}
+  {7 4}
 }
 
-# Channel: 4 macros send 64 rdata and 18 address, enable and clock nets each
-# south through it, 328 nets. M5 and M7 give 36 vertical tracks per um, and
-# at 70% use that is 12.9 um. Rows inside stay 14 um wide to get taps.
+# A channel east of each column takes that column's pins. Write data
+# arrives over the column on M6 and read data leaves over the next column,
+# so the channel carries vias and hold buffers, not buses.
 set macro_halo        1.08
-set channel_width    16.20
+set channel_width     4.32
 set channel_density   0
 set strip_density    35
-set ingress_strip    14.04
+set ingress_strip    10.80
 
 # ============================================================================
 # Pins

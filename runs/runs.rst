@@ -16,10 +16,13 @@ Run    Commit               Stage reached   WNS (ps)  TNS     Hold      Overflow
 r01    7c37f70              synthesis       n/a       n/a     n/a       n/a         n/a    5,210 um2
 r02    3f9da79              placement       +58.4     0       not run   107,080     n/a    5,988 um2
 r03    see record           placement       +52.2     0       not run   90,269      n/a    5,983 um2
+r04    see record           placement       +127.2    0       not run   21,253      n/a    5,880 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
 1. r02 placed the trial netlist on the designed floorplan and met timing, but
 its global-route estimate overflows, so it did not go on to the clock tree.
 r03 kept the SRAM channels clear during placement and showed that the rest of
-the overflow needs a change of the plan or the RTL.
+the overflow needs a change of the plan or the RTL. r04 stacked the SRAMs in
+columns, so the word's bits run along y from the macros to the neck, and cut
+the overflow to a quarter.

@@ -128,12 +128,8 @@ foreach inst [$block getInsts] {
   }
 }
 set untapped {}
-set narrow 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [expr {[$box xMax] - [$box xMin]}]] < 14.0} {
-    incr narrow
-  }
   set found 0
   if {[dict exists $taps_by_row [$box yMin]]} {
     foreach span [dict get $taps_by_row [$box yMin]] {
@@ -148,8 +144,8 @@ foreach row [$block getRows] {
     lappend untapped [format "(%.2f, %.2f)" [um [$box xMin]] [um [$box yMin]]]
   }
 }
-result [expr {[llength $untapped] == 0 && $narrow == 0}] row_taps \
-  "[llength [$block getRows]] rows, [llength $untapped] without a tap [lrange $untapped 0 3], $narrow under 14 um"
+result [expr {[llength $untapped] == 0}] row_taps \
+  "[llength [$block getRows]] rows, [llength $untapped] without a tap [lrange $untapped 0 3]"
 
 # ============================================================================
 # Pins by edge and layer
@@ -224,63 +220,60 @@ foreach inst [$block getInsts] {
   }
 }
 set bad_orient {}
-set rows_y {}
 foreach inst $macros {
   if {[lsearch {R0 MY} [$inst getOrient]] < 0} {
     lappend bad_orient "[$inst getName] [$inst getOrient]"
   }
-  lassign [$inst getLocation] x y
-  if {[lsearch $rows_y $y] < 0} {
-    lappend rows_y $y
-  }
 }
 result [expr {[llength $bad_orient] == 0}] macro_orientation "[llength $macros] macros, not R0 or MY: $bad_orient"
 
-set arrangement_ok [expr {[llength $macros] == 8 && [llength $rows_y] == 2}]
-set notes {}
-set top 0.0
+# Three columns of 3, 3 and 2 macros west to east, all in MY, each stacked
+# down from the north edge, with a pin channel east of every column
+set columns [dict create]
 foreach inst $macros {
-  set top [expr {max($top, [um [[$inst getBBox] yMax]])}]
+  lassign [$inst getLocation] x y
+  dict lappend columns $x $inst
 }
-if {abs($top - $outline_height) > 1e-6} {
-  set arrangement_ok 0
-  lappend notes "top edge at $top"
-}
-foreach y [lsort -integer $rows_y] {
-  set row {}
-  foreach inst $macros {
-    lassign [$inst getLocation] x inst_y
-    if {$inst_y == $y} {
-      lappend row [list $x $inst]
-    }
+set arrangement_ok 1
+set notes {}
+set sizes {}
+set previous_east ""
+foreach x [lsort -integer [dict keys $columns]] {
+  set column {}
+  foreach inst [dict get $columns $x] {
+    lappend column [list [[$inst getBBox] yMax] $inst]
   }
-  set ordered {}
-  set orients {}
-  foreach item [lsort -integer -index 0 $row] {
-    lappend ordered [lindex $item 1]
-    lappend orients [[lindex $item 1] getOrient]
-  }
-  set row $ordered
-  if {$orients ne {MY R0 MY R0}} {
-    set arrangement_ok 0
-    lappend notes "row at [um $y]: $orients"
-    continue
-  }
-  for {set pair 0} {$pair < 2} {incr pair} {
-    set left [lindex $row [expr {2 * $pair}]]
-    set right [lindex $row [expr {2 * $pair + 1}]]
-    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-    if {$channel < 1.0} {
+  set column [lsort -integer -decreasing -index 0 $column]
+  lappend sizes [llength $column]
+  set expected_top [dbu_of $outline_height]
+  foreach item $column {
+    lassign $item top inst
+    if {[$inst getOrient] ne "MY"} {
       set arrangement_ok 0
-      lappend notes "channel of [format %.2f $channel] um"
+      lappend notes "[$inst getName] in [$inst getOrient]"
     }
+    if {$top != $expected_top} {
+      set arrangement_ok 0
+      lappend notes "[$inst getName] top at [um $top]"
+    }
+    if {[[$inst getBBox] yMin] % [dbu_of 0.048] != 0} {
+      set arrangement_ok 0
+      lappend notes "[$inst getName] off the M4 pitch"
+    }
+    set expected_top [[$inst getBBox] yMin]
   }
-  if {$y % [dbu_of 0.048] != 0} {
+  set box [[lindex [lindex $column 0] 1] getBBox]
+  if {$previous_east ne "" && [um [expr {[$box xMin] - $previous_east}]] < 1.0} {
     set arrangement_ok 0
-    lappend notes "row at [um $y] off the M4 pitch"
+    lappend notes "channel of [format %.2f [um [expr {[$box xMin] - $previous_east}]]] um"
   }
+  set previous_east [$box xMax]
 }
-result $arrangement_ok macro_array "2 rows of 2 mirrored pairs flush with the north edge $notes"
+if {$sizes ne {3 3 2}} {
+  set arrangement_ok 0
+  lappend notes "columns of $sizes"
+}
+result $arrangement_ok macro_array "columns of 3, 3 and 2 in MY flush with the north edge $notes"
 
 # ============================================================================
 # Routing layers

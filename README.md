@@ -38,18 +38,18 @@ listed below. "Not run" means that no measurement exists yet.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` |
 | Rate switch HI to LO and back | no pulse < 500 ps, no lost or repeated column, alignment within 2 superframes | shortest pulse 500 ps high and low, 654 columns in order, aligned after 1 superframe | `scripts/rate_switch.sh` |
 | Control outputs after reset (four-state) | none unknown | none | `scripts/four_state.sh` |
-| Setup at SS, clk_a 1.0 GHz | >= 0 | +52.2 ps (placed, ideal clocks) | r03 |
-| Setup at SS, clk_b 781.25 MHz | >= 0 | +323.8 ps (placed, ideal clocks) | r03 |
-| Setup at SS, clk_otn 900 MHz | >= 0 | +487.9 ps (placed, ideal clocks) | r03 |
+| Setup at SS, clk_a 1.0 GHz | >= 0 | +127.2 ps (placed, ideal clocks) | r04 |
+| Setup at SS, clk_b 781.25 MHz | >= 0 | +367.8 ps (placed, ideal clocks) | r04 |
+| Setup at SS, clk_otn 900 MHz | >= 0 | +437.4 ps (placed, ideal clocks) | r04 |
 | Hold at FF | >= 0 | not run | |
-| Placed cells | about 48,000 | 46,299 | r03 |
-| Utilization over the L area | 48% at the start | 47.5% | r03 |
-| SLVT share of cells | <= 32% | 9.3% (before the tree) | r03 |
+| Placed cells | about 48,000 | 45,404 | r04 |
+| Utilization over the L area | 48% at the start | 46.9% | r04 |
+| SLVT share of cells | <= 32% | 9.4% (before the tree) | r04 |
 | Constraints by mode (port budgets, exceptions, crossings bounded) | as locked | sdc, constrained and exceptions pass | `signoff --early` on the placed database |
 | Clock insertion delay | 350 ps +/- 35 ps | not run | |
 | Clock skew, every mode | <= 80 ps | not run | |
 | Static IR drop per rail | <= 3% | not run | |
-| Routing on M1 to M7, DRC, LVS | clean | not run; global-route estimate overflows by 90,269 | r03 |
+| Routing on M1 to M7, DRC, LVS | clean | not run; global-route estimate overflows by 21,253 | r04 |
 
 The block is one flat level, so the sign-off timing is flat timing.
 
@@ -97,11 +97,9 @@ machine's 15 cores.
 
 ## Open items
 
-- Routing congestion of the placed block: 90,269 of global-route overflow
-  after three rip-up rounds (r03). The placement alone cannot clear it; the
-  plan or the RTL must change (a larger west half, another arrangement of
-  the first macro of each row or of the ingress strip, or shorter rotator
-  wires).
+- Routing congestion of the placed block: 21,253 of global-route overflow
+  after three rip-up rounds (r04, SRAMs in columns; 90,269 with the plan's
+  rows in r03). About 2,300 nets cross the neck against the plan's 680.
 - Clock trees, insertion delay and skew, hold, routing, GDS, IR drop, DRC
   and LVS: not run yet.
 - Scan: flops are swapped and stitched into 16 chains at placement; the
