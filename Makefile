@@ -10,7 +10,7 @@ JOBS    ?= 6
 
 include flow/flow.mk
 
-.PHONY: all ci function early own-checks signoff clean
+.PHONY: all ci function early own-checks scan-shift slvt-share signoff clean
 
 all: place
 
@@ -18,9 +18,10 @@ all: place
 # Function
 # ============================================================================
 
-# The bench, its stand-in checks and the mutants, from the sources alone
+# The bench, its stand-in checks, line and branch coverage and the mutants,
+# from the sources alone. Coverage is part of CI from RTL freeze on.
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # ============================================================================
 # Placement checks
@@ -38,6 +39,18 @@ own-checks:
 # ============================================================================
 
 ci: function place early floorplan-check own-checks
+
+# ============================================================================
+# Own checks on the routed database
+# ============================================================================
+
+FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
+
+scan-shift: $(FINAL_DB)
+	scripts/scan_shift.sh $(FINAL_DB)
+
+slvt-share: $(FINAL_DB)
+	SLVT_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/slvt_share.tcl
 
 # ============================================================================
 # Sign-off

@@ -345,17 +345,36 @@ dict for {root flops} $roots {
   incr flop_count [llength $flops]
 }
 
+# The clock gate nearest a flop, or its root when no gate lies between
+proc clock_leaf_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [clock_root $inst]
+}
+
+# Flops of one clock gate follow each other, so that a shift path rarely
+# joins two gated branches of the tree, whose skew would need hold buffers.
 proc chain_order {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set column [expr {int([um $x] / 5.0)}]
     set key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
+    lappend keyed [list [clock_leaf_gate $inst] $column $key $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
 }

@@ -1,0 +1,285 @@
+// ============================================================================
+// scan_shift_tb.sv    Scan shift through every chain of the netlist
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module scan_shift_tb;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  // scan_clk at 100 MHz. Inputs change at the start of a cycle, outputs are
+  // sampled a quarter period later and the flops are clocked at half period.
+  localparam int  CHAINS = 16;
+  localparam time PERIOD = 10_000;
+  localparam time SAMPLE = 2_500;
+
+  // Outputs are checked over at least this many cycles on every chain
+  localparam int CHECKED = 128;
+
+  string table_file;
+  int    cycles;
+
+  // ==========================================================================
+  // Device in SHIFT
+  // ==========================================================================
+
+  logic                scan_clk = 1'b0;
+  logic [CHAINS-1:0]   scan_in  = '0;
+  wire  [CHAINS-1:0]   scan_out;
+
+  wire                 mb_valid;
+  wire  [511:0]        mb_data;
+  wire  [63:0]         mb_start;
+  wire                 mb_rate_sel;
+  wire  [31:0]         prdata;
+  wire                 pready;
+  wire                 pslverr;
+  wire                 irq;
+
+  romblon_psf dut (
+    .clk_a       (1'b0),
+    .clk_b       (1'b0),
+    .clk_otn     (1'b0),
+    .pclk        (1'b0),
+    .scan_clk    (scan_clk),
+    .rst_core_n  (1'b1),
+    .rst_otn_n   (1'b1),
+    .presetn     (1'b1),
+    .otn_valid   (1'b0),
+    .otn_data    (512'd0),
+    .otn_tag     (8'd0),
+    .mb_valid    (mb_valid),
+    .mb_data     (mb_data),
+    .mb_start    (mb_start),
+    .mb_credit   (1'b0),
+    .mb_rate_sel (mb_rate_sel),
+    .mb_rate_ack (1'b0),
+    .psel        (1'b0),
+    .penable     (1'b0),
+    .pwrite      (1'b0),
+    .paddr       (12'd0),
+    .pwdata      (32'd0),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .irq         (irq),
+    .test_mode   (1'b1),
+    .scan_en     (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Chain table of the database
+  // ==========================================================================
+
+  int database_flops;
+  int database_length [CHAINS];
+  int database_inversions [CHAINS];
+
+  task automatic read_table();
+    int    file;
+    int    index;
+    int    length;
+    int    inversions;
+    int    fields;
+    string line;
+
+    database_flops = -1;
+    foreach (database_length[chain]) begin
+      database_length[chain] = -2;
+    end
+    file = $fopen(table_file, "r");
+    if (file == 0) begin
+      $display("SCAN SHIFT FAIL: cannot read chain table %s", table_file);
+      $stop;
+    end
+    while ($fgets(line, file) > 0) begin
+      fields = $sscanf(line, "chain %d %d %d", index, length, inversions);
+      if (fields == 3 && index >= 0 && index < CHAINS) begin
+        database_length[index] = length;
+        database_inversions[index] = inversions;
+      end else if ($sscanf(line, "flops %d", length) == 1) begin
+        database_flops = length;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // ==========================================================================
+  // Pattern
+  // ==========================================================================
+
+  // Every chain gets its own sequence, so that a short between chains
+  // shows. Each starts with 00110011 to give every flop both transitions and
+  // both repeats, then continues from a 16-bit LFSR.
+  logic [CHAINS-1:0] pattern  [];
+  logic [CHAINS-1:0] observed [];
+
+  task automatic make_pattern();
+    logic [15:0]       lfsr [CHAINS];
+    logic [7:0]        prefix;
+    logic [CHAINS-1:0] word;
+
+    prefix = 8'b11001100;
+    pattern = new[cycles];
+    observed = new[cycles];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      lfsr[chain] = 16'hACE1 ^ (16'(chain) * 16'h3B5);
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle < 8) begin
+          word[chain] = prefix[cycle];
+        end else begin
+          lfsr[chain] = {lfsr[chain][14:0],
+                         lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
+          word[chain] = lfsr[chain][0];
+        end
+      end
+      pattern[cycle] = word;
+    end
+  endtask
+
+  // ==========================================================================
+  // Shift
+  // ==========================================================================
+
+  task automatic shift();
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_in = pattern[cycle];
+      #SAMPLE;
+      observed[cycle] = scan_out;
+      #(PERIOD / 2 - SAMPLE);
+      scan_clk = 1'b1;
+      #(PERIOD / 2);
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Check
+  // ==========================================================================
+
+  // The first known output of a chain gives its length, because every flop
+  // starts unknown. From there each output must equal the input of length
+  // cycles before, inverted or not by the parity of the chain.
+  int failures;
+  int total_length;
+
+  task automatic check_chain(input int chain);
+    int                length;
+    logic              inverted;
+    logic [CHAINS-1:0] input_word;
+    logic [CHAINS-1:0] output_word;
+    int                mismatches;
+    int                first_mismatch;
+    string             verdict;
+    string             reason;
+
+    length = -1;
+    for (int cycle = 0; cycle < cycles && length < 0; cycle++) begin
+      output_word = observed[cycle];
+      if (!$isunknown(output_word[chain])) begin
+        length = cycle;
+      end
+    end
+
+    reason = "";
+    mismatches = 0;
+    first_mismatch = -1;
+    inverted = 1'b0;
+    if (length < 0) begin
+      reason = "no known output";
+    end else begin
+      output_word = observed[length];
+      input_word = pattern[0];
+      inverted = output_word[chain] ^ input_word[chain];
+      for (int cycle = length; cycle < cycles; cycle++) begin
+        output_word = observed[cycle];
+        input_word = pattern[cycle - length];
+        if (output_word[chain] !== (input_word[chain] ^ inverted)) begin
+          if (mismatches == 0) begin
+            first_mismatch = cycle;
+          end
+          mismatches++;
+        end
+      end
+      total_length += length;
+      if (mismatches > 0) begin
+        reason = $sformatf("%0d of %0d outputs wrong from cycle %0d", mismatches,
+                           cycles - length, first_mismatch);
+      end else if (cycles - length < CHECKED) begin
+        reason = $sformatf("only %0d outputs checked", cycles - length);
+      end else if (database_length[chain] < 0) begin
+        reason = "not traced in the database";
+      end else if (length != database_length[chain]) begin
+        reason = $sformatf("database has %0d flops", database_length[chain]);
+      end else if (inverted != database_inversions[chain] % 2) begin
+        reason = "inversion differs from the database";
+      end
+    end
+
+    verdict = reason == "" ? "pass" : "FAIL";
+    $display("%5d  %7d  %8d  %8s  %7d  %-4s  %s", chain, length, database_length[chain],
+             inverted ? "yes" : "no", length < 0 ? 0 : cycles - length, verdict, reason);
+    if (reason != "") begin
+      failures++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("table=%s", table_file)) begin
+      $display("SCAN SHIFT FAIL: no +table=<chain table>");
+      $stop;
+    end
+    read_table();
+    if (database_flops < 0) begin
+      $display("SCAN SHIFT FAIL: no flop count in %s", table_file);
+      $stop;
+    end
+
+    // Long enough for the longest chain of the database plus the check. If
+    // no chain could be traced, every flop could be on one chain.
+    cycles = 0;
+    foreach (database_length[chain]) begin
+      if (database_length[chain] > cycles) begin
+        cycles = database_length[chain];
+      end
+    end
+    if (cycles == 0) begin
+      cycles = database_flops;
+    end
+    cycles += CHECKED;
+
+    make_pattern();
+    shift();
+
+    failures = 0;
+    total_length = 0;
+    $display("chain   length  database  inverted  checked  result");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain(chain);
+    end
+    $display("scan flops: %0d in the database, %0d shifted through chains",
+             database_flops, total_length);
+    if (total_length != database_flops) begin
+      failures++;
+    end
+
+    if (failures == 0) begin
+      $display("SCAN SHIFT PASS");
+      $finish;
+    end
+    $display("SCAN SHIFT FAIL: %0d failures in %0d cycles", failures, cycles);
+    $stop;
+  end
+
+endmodule
