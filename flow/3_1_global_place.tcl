@@ -325,13 +325,26 @@ proc clock_root {inst} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose D comes
-# straight from a flop of another root.
+# from a flop of another root. Flop outputs reach D through inverters and
+# buffers, which are looked through.
 proc first_stage {inst} {
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]]} {
-    return 0
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[clock_root $source] ne [clock_root $inst]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  return [expr {[clock_root [$driver getInst]] ne [clock_root $inst]}]
+  return 0
 }
 
 set roots [dict create]

@@ -413,18 +413,26 @@ proc clock_root {inst} {
   return "unknown"
 }
 
-# First stage of a synchronizer: its D comes straight from a flop of
-# another root
+# First stage of a synchronizer: its D comes from a flop of another root,
+# through inverters and buffers only
 proc first_stage {inst} {
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[clock_root $source] ne [clock_root $inst]}]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set source [$driver getInst]
-  if {![regexp {^(DFF|SDF)} [[$source getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[clock_root $source] ne [clock_root $inst]}]
+  return 0
 }
 
 set chains 0
