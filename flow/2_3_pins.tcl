@@ -8,12 +8,6 @@ open_stage 2_2_macros
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Track grids (offset, pitch) of the pin layers, from make_tracks
-set track(M4)  {0.012 0.048}
-set track(M5)  {0.012 0.048}
-set track(M6)  {0.016 0.064}
-set track(M7)  {0.016 0.064}
-
 # Places pins in the given order along one edge. Layers alternate, and each
 # position is moved to the nearest track of its layer.
 proc place_edge {edge names start step} {

@@ -66,4 +66,96 @@ foreach net {VDD VSS} {
   }
 }
 
+# ============================================================================
+# Pins clear of the straps
+# ============================================================================
+
+# The straps end one row inside the die, about 20 nm from the south pins of
+# the same layer, which breaks the spacing rule wherever a pin lies under a
+# strap. Each such pin moves along its edge, one track at a time, to the
+# nearest place clear of straps and other pins of its layer.
+set pin_clearance 0.100
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+proc layer_shapes {layer} {
+  global block
+  set shapes {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc overlaps {box shapes margin} {
+  lassign $box x0 y0 x1 y1
+  foreach shape $shapes {
+    lassign $shape a0 b0 a1 b1
+    if {$x0 - $margin < $a1 && $a0 < $x1 + $margin && $y0 - $margin < $b1 && $b0 < $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] \
+        [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set margin [expr {round($pin_clearance * $microns)}]
+set moved 0
+dict for {layer pins} $pin_boxes {
+  set straps [layer_shapes $layer]
+  if {[llength $straps] == 0} {
+    continue
+  }
+  lassign $track($layer) track_offset track_pitch
+  set step [expr {round($track_pitch * $microns)}]
+  foreach pin $pins {
+    lassign $pin name x0 y0 x1 y1
+    if {![overlaps [list $x0 $y0 $x1 $y1] $straps $margin]} {
+      continue
+    }
+    set others {}
+    foreach other [dict get $pin_boxes $layer] {
+      if {[lindex $other 0] ne $name} {
+        lappend others [lrange $other 1 4]
+      }
+    }
+    set along_x [expr {$y0 == 0}]
+    for {set shift 1} {$shift < 200} {incr shift} {
+      set delta [expr {($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $step}]
+      set box [expr {$along_x ? [list [expr {$x0 + $delta}] $y0 [expr {$x1 + $delta}] $y1]
+                              : [list $x0 [expr {$y0 + $delta}] $x1 [expr {$y1 + $delta}]]}]
+      if {![overlaps $box $straps $margin] && ![overlaps $box $others $margin]} {
+        break
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x0 + $x1) / 2.0 / $microns}] [expr {($y0 + $y1) / 2.0 / $microns}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $microns}] [expr {double($y1 - $y0) / $microns}]]
+    dict set pin_boxes $layer [lmap other [dict get $pin_boxes $layer] {
+      expr {[lindex $other 0] eq $name ? [concat [list $name] $box] : $other}
+    }]
+    incr moved
+  }
+}
+utl::info FLW 402 "Pins moved clear of the straps: $moved"
+
 save_stage 2_4_power

@@ -5,7 +5,10 @@
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  ?= build/romblon_psf
 FLOW_SDC    ?= constraints/flow.sdc
-FLOW_CORES  ?= 6
+
+# The placers and routers repeat their results exactly only at one thread
+# count, so every recorded run keeps this one.
+FLOW_CORES  ?= 10
 
 export FLOW_HOME FLOW_SDC
 export BUILD_DIR = $(FLOW_BUILD)

@@ -105,6 +105,12 @@ set pin_layers(east)   {M4 M6}
 set pin_layers(south)  {M5 M7}
 set pin_depth          0.240
 
+# Track grids (offset, pitch) of the pin layers, from make_tracks
+set track(M4)  {0.012 0.048}
+set track(M5)  {0.012 0.048}
+set track(M6)  {0.016 0.064}
+set track(M7)  {0.016 0.064}
+
 # South edge, west to east: test, clocks and resets just west of the inner
 # corner, APB under the south leg
 set south_clock_center  [expr {$neck_x - 8.0}]
@@ -115,12 +121,12 @@ set south_pin_step      0.384
 # Power grid
 # ============================================================================
 
-# Estimate: 8 SRAMs at 1.5 mW and about 28 mW of cells give 64 mA per rail at
-# 0.63 V, 3.7 uA/um2 on average and 8.5 uA/um2 over an SRAM. Fed at M8
-# crossings every 25 um, a 0.544 um M7 strap (0.74 ohm/um) drops 0.21 mV per
-# um of pitch, and M6 between M7 straps 3.2 uV per um2 of pitch. At a 16.2 um
-# M7 pitch that is 4.2 mV on average and about 10 mV over an SRAM, against
-# 18.9 mV (3%) per rail.
+# The routed block draws 90 mW in the sustained FUNC_HI workload, 128 mA per
+# rail at 0.7 V, where 40 mW had been estimated. With M7 straps every 16.2 um
+# the drop reached 21.4 mV on VSS against 21 mV (3%), over the SRAM columns
+# and along the south edge (run r05). Straps every 8.1 um halve both the M6
+# run to the nearest strap and the current in each strap. M7 carries under
+# 5% of the signal wiring, so the tracks are free.
 set rail_width      0.018
 set m5_width        0.120
 set m5_spacing      0.072
@@ -132,7 +138,7 @@ set m6_pitch        5.400
 set m6_offset       0.513
 set m7_width        0.544
 set m7_spacing      0.192
-set m7_pitch       16.200
+set m7_pitch        8.100
 set m7_offset       2.000
 set macro_m5_width  0.120
 set macro_m5_pitch  2.700
