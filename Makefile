@@ -9,8 +9,9 @@ SIGNOFF := signoff run $(CONFIG)
 JOBS    ?= 6
 
 include flow/flow.mk
+include flow/route.mk
 
-.PHONY: all ci function early own-checks scan-shift slvt-share signoff clean
+.PHONY: all ci function early own-checks scan-shift clock-latency slvt-share signoff clean
 
 all: place
 
@@ -44,10 +45,13 @@ ci: function place early floorplan-check own-checks
 # Own checks on the routed database
 # ============================================================================
 
-FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
+FINAL_DB ?= $(FLOW_BUILD)/7_eco.odb
 
 scan-shift: $(FINAL_DB)
 	scripts/scan_shift.sh $(FINAL_DB)
+
+clock-latency: $(FINAL_DB)
+	CLOCK_DB=$(FINAL_DB) CLOCK_THREADS=$(FLOW_CORES) $(OPENROAD_RUN) scripts/clock_latency.tcl
 
 slvt-share: $(FINAL_DB)
 	SLVT_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/slvt_share.tcl
@@ -56,8 +60,21 @@ slvt-share: $(FINAL_DB)
 # Sign-off
 # ============================================================================
 
-signoff: place
-	$(SIGNOFF) -j $(JOBS)
+# The full sign-off run on the database after the ECO, then every own
+# check. Each one runs even when an earlier one fails, and the target fails
+# if any did.
+# RECORD=--record renews runs/signoff.csv, the figures that sign-off's
+# record check holds later runs to.
+SIGNOFF_OWN = own-checks floorplan-check scan-shift clock-latency slvt-share
+RECORD ?=
+
+signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png
+	@status=0; \
+	$(SIGNOFF) -j $(JOBS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff build/checks

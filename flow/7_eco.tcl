@@ -1,0 +1,238 @@
+# ============================================================================
+# 7_eco.tcl    Timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] settings_eco.tcl]
+
+# Slow and fast corners
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner slow $macro_lib
+read_liberty -corner fast $macro_lib
+
+read_db $build_dir/6_final.odb
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# Parasitics of the routed block. ECO_SPEF_DIR can name sign-off's own
+# extraction instead (slow.spef and fast.spef there).
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast.spef
+} else {
+  read_spef -corner slow $build_dir/6_final.spef
+  read_spef -corner fast $build_dir/6_final.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+# As in repair at global route, the setup paths from test_mode are left out.
+set_false_path -setup -from [get_ports test_mode]
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+set reports $build_dir/reports
+file mkdir $reports
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      utl::info FLW 951 [format "%s %s %s: worst %.1f ps, total %.1f ps" $label $check $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+}
+
+# Pins and places of each signal net, to find the nets that the ECO touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+report_slack "Before ECO"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set old_pins [net_pins]
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+
+# Cells that are neither new nor resized are locked, so that legalizing
+# moves only those and routed wires elsewhere stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 952 "Cells locked for legalizing: [llength $locked] of [llength [$block getInsts]]"
+
+# New cells keep off the notch walls. A repair buffer legalized against the
+# west wall got a pin access that the router could not clear of the notch
+# obstruction (M2 spacing).
+set microns [$block getDbUnitsPerMicron]
+set wall_strips [list \
+  [list [expr {$neck_x - $core_margin - $eco_wall_clearance}] $neck_y \
+        [expr {$neck_x - $core_margin}] $outline_height] \
+  [list $neck_x [expr {$neck_y - $core_margin - $eco_wall_clearance}] \
+        $outline_width [expr {$neck_y - $core_margin}]]]
+set wall_blockages {}
+foreach strip $wall_strips {
+  lassign [lmap value $strip {expr {round($value * $microns)}}] x0 y0 x1 y1
+  lappend wall_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+}
+detailed_placement
+foreach blockage $wall_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+filler_placement $fill_cells
+global_connect
+
+# ============================================================================
+# Reroute of the touched nets
+# ============================================================================
+
+set touched 0
+dict for {name terms} [net_pins] {
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $terms} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 953 "Nets new or changed by the ECO: $touched"
+
+set congestion [expr {$route_keep_congestion ? "-allow_congestion" : ""}]
+global_route -end_incremental -congestion_iterations $route_rounds {*}$congestion \
+  -congestion_report_file $reports/7_eco_congestion.rpt
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the ECO did not touch but whose neighbourhood it changed. That net's
+# wires are removed and the route is run again.
+proc route_eco {} {
+  global detail_route_last_pass reports block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $detail_route_last_pass \
+                   -output_drc $reports/7_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} \
+               message]} {
+      utl::info FLW 955 "Router violations after the last pass: [drt::detailed_route_num_drvs]"
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 958 "No access point on $pin: [$net getName] is routed again"
+  }
+  utl::error FLW 959 "Detailed routing of the ECO stopped on pin access four times"
+}
+
+if {$detail_route_last_pass < 0} {
+  utl::warn FLW 954 "Development run: detailed routing skipped"
+} else {
+  if {$detail_route_last_pass < 64} {
+    utl::warn FLW 956 "Development run: detailed routing stops after pass $detail_route_last_pass"
+  }
+  route_eco
+
+  # Nets left with a violation are routed again from their guides once.
+  if {[drt::detailed_route_num_drvs] > 0} {
+    set channel [open $reports/7_eco_route_drc.rpt]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      lappend names $name
+    }
+    close $channel
+    set rerouted 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    utl::info FLW 957 "Nets routed again after violations: $rerouted"
+    route_eco
+  }
+}
+check_antennas -report_file $reports/7_eco_antennas.txt
+
+# ============================================================================
+# ECO database
+# ============================================================================
+
+global_connect
+save_stage 7_eco
+write_def $build_dir/7_eco.def
+write_verilog $build_dir/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+read_spef -corner slow $build_dir/7_eco.spef
+read_spef -corner fast $build_dir/7_eco.spef
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_slack "After ECO"
+report_design_area
+report_checks -path_delay max -group_path_count 3 -format end > $reports/7_eco_setup.txt
+report_checks -path_delay min -group_path_count 3 -format end > $reports/7_eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_drv.txt

@@ -1,0 +1,155 @@
+# ============================================================================
+# route.mk    Clock trees, routing, final layout, ECO and views
+# ============================================================================
+
+.PHONY: cts route final gds eco views
+
+# Development limits of the routers (see settings_route.tcl). They count as stage
+# inputs, so a cut-short result is never taken for a full one.
+ROUTE_ROUNDS           ?=
+DETAIL_ROUTE_LAST_PASS ?=
+ROUTE_KEEP_CONGESTION  ?=
+export ROUTE_ROUNDS DETAIL_ROUTE_LAST_PASS ROUTE_KEEP_CONGESTION
+ROUTE_LIMITS = rounds=$(ROUTE_ROUNDS) last_pass=$(DETAIL_ROUTE_LAST_PASS) keep=$(ROUTE_KEEP_CONGESTION)
+
+ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl
+
+define route_stage
+	$(call flow_stage,$(FLOW_BUILD)/$(1).odb,$(2) flow/$(1).tcl $(ROUTE_COMMON),\
+	  /usr/bin/time -f '$(1) %e s %M kB' $(OPENROAD_RUN) flow/$(1).tcl \
+	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/logs/$(1).log,\
+	  $(ROUTE_LIMITS))
+endef
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow-stamp-force
+	$(call flow_stage,$@,$< flow/4_cts.tcl $(FLOW_COMMON) flow/settings_cts.tcl,\
+	  /usr/bin/time -f '4_cts %e s %M kB' $(OPENROAD_RUN) flow/4_cts.tcl \
+	  > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/4_cts.log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/logs/4_cts.log)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow-stamp-force
+	$(call route_stage,5_1_global_route,$<)
+
+$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow-stamp-force
+	$(call route_stage,5_2_detail_route,$<)
+
+# ============================================================================
+# Final layout
+# ============================================================================
+
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
+
+# Also writes 6_final.def, .v, .spef and .sdc
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow-stamp-force
+	$(call route_stage,6_final,$<)
+
+# KLayout finds the LEF files of its technology file relative to the DEF,
+# so the technology file is written beside it. The register file has no
+# layout of its own and stays an empty cell.
+KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+comma  := ,
+
+# Arguments: stage
+define gds_stream
+	$(call flow_stage,$(FLOW_BUILD)/$(1).gds,$(FLOW_BUILD)/$(1).def $(KIT_LYT),\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	    --output $(FLOW_BUILD)/$(1).lyt --lef-files $(subst $(comma), ,$(IMAGE_LEFS)) \
+	    --reference-dir $(FLOW_BUILD) > $(FLOW_BUILD)/logs/$(1)_gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fakeregfile_128x64' /usr/bin/time -f '$(1).gds %e s %M kB' \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/$(1).def \
+	    -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$(FLOW_BUILD)/$(1).gds \
+	    -rd tech_file=$(FLOW_BUILD)/$(1).lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/$(1)_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(1)_gds.log; exit 1; }; \
+	  ! grep -q 'ERROR' $(FLOW_BUILD)/logs/$(1)_gds.log \
+	  || { grep 'ERROR' $(FLOW_BUILD)/logs/$(1)_gds.log | head; rm -f $(FLOW_BUILD)/$(1).gds; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/logs/$(1)_gds.log)
+endef
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow-stamp-force
+	$(call gds_stream,6_final)
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow-stamp-force
+	$(call flow_stage,$@,$(FLOW_BUILD)/6_final.def flow/layout_image.py,\
+	  klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_BUILD)/6_final.def \
+	  -rd lef_files=$(IMAGE_LEFS) -rd image=$@ -rd width=1600)
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# Also writes 7_eco.def, .v and .spef. This is the database that is
+# signed off.
+eco: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb flow-stamp-force
+	$(call route_stage,7_eco,$< $(FLOW_BUILD)/6_final.spef flow/settings_eco.tcl)
+
+$(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
+	$(call gds_stream,7_eco)
+
+$(FLOW_BUILD)/7_eco.png: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
+	$(call flow_stage,$@,$(FLOW_BUILD)/7_eco.def flow/layout_image.py,\
+	  klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_BUILD)/7_eco.def \
+	  -rd lef_files=$(IMAGE_LEFS) -rd image=$@ -rd width=1600)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One OpenROAD session for each mode and corner, because with several
+# corners loaded the fast model gets the slow clock-to-output. VIEWS_STAGE
+# picks the routed database, 6_final or 7_eco.
+VIEWS_STAGE  ?= 7_eco
+VIEWS_DIR     = $(FLOW_BUILD)/views
+VIEW_MODES    = FUNC_HI FUNC_LO SHIFT
+VIEW_CORNERS  = slow fast
+VIEW_INPUTS   = $(FLOW_BUILD)/$(VIEWS_STAGE).odb $(FLOW_BUILD)/$(VIEWS_STAGE).spef \
+  flow/views.tcl flow/settings.tcl flow/settings_route.tcl flow/load.tcl \
+  $(wildcard constraints/*.sdc)
+VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS)
+
+$(FLOW_BUILD)/7_eco.spef: $(FLOW_BUILD)/7_eco.odb
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+# Arguments: output, mode, corner
+define view_session
+	@mkdir -p $(VIEWS_DIR)
+	$(call flow_stage,$(1),$(VIEW_INPUTS),\
+	  VIEWS_STAGE=$(VIEWS_STAGE) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
+	  /usr/bin/time -f 'views $(2) $(3) %e s %M kB' $(OPENROAD_RUN) flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/views_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/views_$(2)_$(3).log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/logs/views_$(2)_$(3).log,\
+	  $(VIEWS_STAGE))
+endef
+
+# The abstract, netlist, parasitics and mode constraints come with the first
+# session.
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) flow-stamp-force
+	$(call view_session,$@,all,slow)
+
+$(VIEWS_DIR)/$(DESIGN)_%_slow.lib: $(VIEW_INPUTS) flow-stamp-force
+	$(call view_session,$@,$*,slow)
+
+$(VIEWS_DIR)/$(DESIGN)_%_fast.lib: $(VIEW_INPUTS) flow-stamp-force
+	$(call view_session,$@,$*,fast)

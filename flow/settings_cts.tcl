@@ -1,0 +1,28 @@
+# ============================================================================
+# settings_cts.tcl    Clock tree settings
+# ============================================================================
+
+set clock_ports         {clk_a clk_b clk_otn pclk scan_clk}
+set core_root_name      u_core_clock.u_root_or.u_or
+set clock_wire_layer    M5
+
+set clock_port_buffer   BUFx6f_ASAP7_75t_SL
+set scan_port_buffer    BUFx2_ASAP7_75t_R
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_tree_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_free_buffer   BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
+
+# Insertion delay target at SS in ps, and the balance toward it. A delay
+# buffer adds about clock_delay_step ps.
+set clock_insertion_target   350.0
+set clock_balance_tolerance    8.0
+set clock_delay_buffer       BUFx2_ASAP7_75t_L
+set clock_delay_step          20.0
+set clock_leaf_window         60.0
+
+# Repair after the tree, in ps. Hold keeps a small margin, because at 15 ps
+# about 6,000 buffers went onto the scan inputs (r05), and the ECO stage
+# mends what sign-off still finds.
+set cts_setup_margin  10.0
+set cts_hold_margin    5.0
