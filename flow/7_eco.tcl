@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
+repair_design
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
 
 # Cells that are neither new nor resized are locked, so that legalizing
@@ -107,24 +107,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "Cells locked for legalizing: [llength $locked] of [llength [$block getInsts]]"
 
-# New cells keep off the notch walls. A repair buffer legalized against the
-# west wall got a pin access that the router could not clear of the notch
-# obstruction (M2 spacing).
-set microns [$block getDbUnitsPerMicron]
-set wall_strips [list \
-  [list [expr {$neck_x - $core_margin - $eco_wall_clearance}] $neck_y \
-        [expr {$neck_x - $core_margin}] $outline_height] \
-  [list $neck_x [expr {$neck_y - $core_margin - $eco_wall_clearance}] \
-        $outline_width [expr {$neck_y - $core_margin}]]]
-set wall_blockages {}
-foreach strip $wall_strips {
-  lassign [lmap value $strip {expr {round($value * $microns)}}] x0 y0 x1 y1
-  lappend wall_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-}
 detailed_placement
-foreach blockage $wall_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -159,13 +142,16 @@ global_route -end_incremental -congestion_iterations $route_rounds {*}$congestio
 proc route_eco {} {
   global detail_route_last_pass reports block
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $detail_route_last_pass \
-                   -output_drc $reports/7_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} \
-               message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $detail_route_last_pass \
+                         -output_drc $reports/7_eco_route_drc.rpt -drc_report_iter_step 5 \
+                         -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       utl::info FLW 955 "Router violations after the last pass: [drt::detailed_route_num_drvs]"
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error $message
     }
     set slash [string last / $pin]
