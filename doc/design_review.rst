@@ -86,7 +86,7 @@ failing case, severity, fix and cover.
        synchronizers in ``clk_a`` and ``clk_b`` (section 9.3).
      - scan shift simulation, rate-switch simulation from reset, sign-off
        run (SHIFT)
-     - rate-switch simulation and SHIFT early check pass; scan shift simulation not written
+     - scan shift simulation passes on the routed database, and SHIFT timing passes in sign-off (r05)
    * - E3
      - Loading the new profile at the request changed k inside the
        superframe in progress. A switch from HI (k = 1,024, M = 8) to LO
@@ -121,7 +121,7 @@ failing case, severity, fix and cover.
        (section 11.1).
      - insertion delay and skew measurement in SHIFT, CTS run and sign-off
        run
-     - planned (no tree yet)
+     - passes: 77.3 ps at SS in SHIFT, the worst mode (r05)
    * - B1
      - The 54 um neck has 1,125 M4 and 843 M6 tracks, about 1,390 usable
        after straps and adjustment. Shifters placed across the corner put
@@ -131,7 +131,7 @@ failing case, severity, fix and cover.
        neck, and R0 to P4 stay in the west half (section 10.3).
      - trial placement run record (congestion, region density), floorplan
        check (P2 to P4 placement)
-     - open: the SRAM columns of r04 cut the overflow to 21,253, but 2,324 nets still cross the neck (rows F1, F2)
+     - fixed: routed with no global-route overflow and no detailed-route violation (r05)
    * - B2
      - A clock gate, an OR2 and an AO22 scan multiplexer took 185 ps at SS
        ahead of the core tree. With a tree of 260 to 300 ps, the insertion
@@ -141,7 +141,7 @@ failing case, severity, fix and cover.
        each cell with SLVT clock cells, and SRAM hold met by delay cells
        (section 11).
      - insertion delay and skew measurement, CTS run
-     - planned (no tree yet)
+     - one miss: the 9 clk_a sinks of the select branch arrive at 388.5 ps in FUNC_LO; every other clock has a mean of 332 to 349 ps at SS (r05)
    * - B3
      - Straps that end at M6 under M7 signal routing cannot be reached from
        the DSP's M8, and a stock M6 grid fed at a 50 um pitch has shown a
@@ -151,7 +151,7 @@ failing case, severity, fix and cover.
        budget. Sign-off is fed at the M8 crossings on a 25 um pitch
        (section 10.6).
      - sign-off run (static IR drop)
-     - planned (no IR run yet)
+     - passes: 1.72% on VDD and 1.95% on VSS (r05)
    * - B4
      - The egress pins, 578 then and 580 with the rate handshake, do not fit
        the 562 slots that M4 gives on the 54 um east edge at the default
@@ -277,7 +277,7 @@ requirements, the plan and the change. The findings are listed below.
        It raised the crossings to 3,436 and the overflow to 164,100, so the
        floorplan keeps no fence.
      - route estimate (r04), routing runs
-     - open
+     - closed: the block routed with no overflow (r05)
    * - F2
      - The global router put wires in the notch next to the neck, which
        belongs to the FEC encoder, so the overflow figure was optimistic.
@@ -285,7 +285,7 @@ requirements, the plan and the change. The findings are listed below.
      - Every routing layer up to M7 is obstructed over the notch in the
        floorplan stage.
      - floorplan check (notch), routing runs
-     - fixed in the flow, effect not yet measured
+     - fixed: no overflow with the notch obstructed (r05)
    * - F3
      - The top macros reach y = 108 um, 0.27 um above the core's north
        edge.
@@ -303,14 +303,14 @@ requirements, the plan and the change. The findings are listed below.
      - The trees are built and measured against 350 +/- 35 ps. If they miss,
        the clk_otn root moves under the ingress strip (section 11).
      - insertion delay and skew measurement, CTS run
-     - open
+     - closed: the means are 332 to 349 ps at SS (r05)
    * - F5
      - The 2.16 um rows in the channels are enclosed by halos, and one M5
        strap offset cannot feed both channels.
      - minor
      - None yet. The placement gate finds every supply shape connected.
      - placement gates (supplies), sign-off power grid
-     - open until the routed sign-off
+     - closed: sign-off grid check passes (r05)
    * - F6
      - The 512 tied write-mask pins would draw one tie net across the
        columns on M6.
@@ -319,3 +319,74 @@ requirements, the plan and the change. The findings are listed below.
        write-mask pin, in the channel rows.
      - placement (512 ties beside the macros)
      - closed
+
+3 Power Grid Change Review
+==========================
+
+The M7 strap pitch was halved from 16.2 to 8.1 um, and edge pins on a strap
+layer are moved clear of the straps after the grid is built (specification
+section 10.6, run r05). The change was reviewed like the plan, by a reader
+who had no part in it and got the requirements, the plan, the change and the
+drop maps of the trial route. The reader rebuilt the grid at the new pitch
+on a copy of the trial database and fed it at the M8 crossings with the
+trial's instance powers. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 15 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The drop falls by about a third, not by half, because the rails and
+       the M5 and M6 straps are unchanged. On the rebuilt grid VSS reached
+       13.9 mV and VDD 12.1 mV, against 21.4 and 19.8 mV.
+     - minor
+     - None needed. Only the M7 part of the drop is halved, and the rest
+       stays within the limit.
+     - sign-off IR drop
+     - closed
+   * - P2
+     - The assumed phase of the chip's M8 straps is not the worst. With both
+       rails at y = 7.7 + 25k um, the north edge lies 25 um from its last
+       crossing, and the rebuilt grid dropped 14.9 mV on VSS (2.13%).
+     - risk, not shown failing
+     - The integration notes give the worst phase with its drop.
+     - IR drop on the rebuilt grid at the worst phase
+     - closed
+   * - P3
+     - The chip and the block drops add. The integration notes gave the block
+       the whole 3%, which leaves nothing for the chip grid down to M8.
+     - serious
+     - The integration notes split the 3% between the block and the chip
+       grid above it (section 4.2 of the notes).
+     - sign-off IR drop against the block's share
+     - open until the chip agrees the split
+   * - P4
+     - The specification took 3% of 0.63 V (18.9 mV), and sign-off takes the
+       typical corner, 3% of 0.7 V (21 mV). The trial VDD drop of 19.8 mV
+       passed sign-off and broke the specification's figure.
+     - minor
+     - Section 12.8 now states the sign-off basis and the measured drop.
+     - document
+     - closed
+   * - P5
+     - Moving pins changes the south pin order: ``pwdata[10]`` moves 0.96 um
+       east, past ``prdata[10]`` and ``paddr[11]``.
+     - minor
+     - None needed for the function. The hand-off LEF carries the placed
+       pins.
+     - LEF view
+     - accepted
+   * - P6
+     - The pin move has no failure branch. After 199 tries it still places
+       the pin, 100 tracks away. Nothing triggers it in this layout.
+     - minor
+     - The stage will stop when no free place is found. Not yet changed,
+       since the change reruns the whole flow.
+     - floorplan stage
+     - open

@@ -34,8 +34,8 @@ GDS           final layout of the block
 LEF           abstract with the 216 x 108 um bounding box, the pins, and
               obstructions on M1 to M7 over the L only, so the notch stays
               free
-Liberty       timing model for each mode (FUNC_HI, FUNC_LO, SHIFT) at each
-              corner (SS, TT, FF)
+Liberty       timing model for each mode (FUNC_HI, FUNC_LO, SHIFT) at the
+              slow and fast corners (SS and FF)
 Netlist       final Verilog netlist, with scan chains
 SPEF          extracted parasitics of the routed block, for flat timing of the
               chip
@@ -76,15 +76,38 @@ edge. The block routes signals on M1 to M7 only.
 4.2 Supply feed
 ---------------
 
-The block's supply pins are its M7 straps. The sign-off of the block assumes
-that the DSP's M8 straps cross those M7 straps, with vias at every crossing,
-on a pitch of 25 um for each rail. These crossings are the supply sources
-(``power.sources``) of the block's static IR drop check, so a sparser M8 grid
-makes the block's figure invalid.
+The block's supply pins are its M7 straps, which run north to south. The DSP
+feeds them from its horizontal M8 straps, with vias at every crossing.
 
-The block's own static drop, from the M8 crossings to its cells, stays within
-3% of each rail. The drop of the chip grid down to the M8 crossings adds to
-it, and the chip budgets that part separately.
+The M8 pitch is an assumption of the block's sign-off, since the DSP grid is
+not fixed yet. It is taken as 25 um for each rail, with VDD straps at 12.5,
+37.5, 62.5 and 87.5 um and VSS straps at 25, 50, 75 and 100 um above the
+block's south edge. The crossings at those heights are the supply sources
+(``power.sources``) of the block's static IR drop check. A sparser M8 grid,
+or one that misses some of the block's M7 straps, makes the block's figure
+invalid, and the check must then be run again with the real crossings.
+
+The M7 straps lie every 8.1 um, with VDD and VSS in pairs. The block's static
+drop from the M8 crossings to its cells is taken at the power of the
+sustained FUNC_HI workload of the testbench at the typical corner (0.7 V),
+with the SRAMs' Liberty power and 1.5 mW more for each SRAM. The 3% of each
+rail is shared between the block and the chip grid above it, since the two
+drops add. The block's share is 2.2%, and the chip grid down to the M8
+crossings keeps 0.8% (5.6 mV).
+
+The drops measured at sign-off, and on the same grid with another M8 phase,
+are given below.
+
+==================================  ===========  ===========  ===============
+Feed                                VDD          VSS          Run
+==================================  ===========  ===========  ===============
+VDD at 12.5 + 25k um, VSS at 25k    1.72%        1.95%        r05, sign-off
+Either rail at 7.7 + 25k um         2.11%        2.13%        r05 review, P2
+==================================  ===========  ===========  ===============
+
+The second row takes each rail alone at the worst phase found, which leaves
+the north edge 25 um from its last crossing. It was computed on the trial
+route's instance powers with the 8.1 um grid, not by sign-off.
 
 5 Framer, Matcher and Software
 ==============================

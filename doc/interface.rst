@@ -80,25 +80,30 @@ two edges of the notch.
 =====================  =====  ========  ==================================================
 Edge                   Pins   Layers    Order
 =====================  =====  ========  ==================================================
-West, 108 um           521    M4, M6    north to south: ``otn_data[0]`` to
-                                        ``otn_data[511]``, ``otn_tag[0]`` to
-                                        ``otn_tag[7]``, ``otn_valid``
-East of the south      580    M4, M6    north to south: ``mb_valid``, ``mb_credit``,
-leg, 54 um                              ``mb_rate_sel``, ``mb_rate_ack``,
-                                        ``mb_start[0]`` to ``mb_start[63]``,
-                                        ``mb_data[0]`` to ``mb_data[511]``, on M4 and
-                                        M6 alternately from M4
-South, 216 um          124    M5, M7    west to east: ``scan_in[0]`` to ``scan_in[15]``,
-                                        ``scan_out[0]`` to ``scan_out[15]``,
-                                        ``test_mode``, ``scan_en``, then the clocks and
-                                        resets near x = 100 um (``scan_clk``,
-                                        ``clk_otn``, ``clk_a``, ``clk_b``, ``pclk``,
-                                        ``rst_otn_n``, ``rst_core_n``, ``presetn``),
-                                        then ``psel``, ``penable``, ``pwrite``,
-                                        ``paddr``, ``pwdata``, ``prdata`` (each in
-                                        ascending bit order), ``pready``,
-                                        ``pslverr``, ``irq``
+West, 108 um           521    M4, M6    south to north: ``otn_valid``, ``otn_tag[0]`` to
+                                        ``otn_tag[7]``, then the ``otn_data`` bits in the
+                                        order of the SRAM write-data pins that they
+                                        reach, from the south up
+East of the south      580    M4, M6    south to north: for each byte j, ``mb_data[8j]``
+leg, 54 um                              to ``mb_data[8j+7]`` and ``mb_start[j]``, with
+                                        ``mb_valid``, ``mb_credit``, ``mb_rate_sel`` and
+                                        ``mb_rate_ack`` between bytes 31 and 32
+South, 216 um          124    M5, M7    west to east: ``scan_in[i]`` and ``scan_out[i]``
+                                        for i from 0 to 15, ``test_mode``, ``scan_en``,
+                                        then the clocks and resets on a 1 um step around
+                                        x = 100 um (``rst_otn_n``, ``clk_otn``,
+                                        ``scan_clk``, ``clk_a``, ``clk_b``,
+                                        ``rst_core_n``, ``pclk``, ``presetn``), then
+                                        ``psel``, ``penable``, ``pwrite``, ``pready``,
+                                        ``pslverr``, ``irq`` and, for each bit in
+                                        ascending order, ``paddr``, ``pwdata`` and
+                                        ``prdata``
 =====================  =====  ========  ==================================================
+
+Layers alternate along each edge, starting with the first one named. A pin on
+M5, M6 or M7 that would lie within 0.1 um of a supply strap is moved along its
+edge to the nearest free track, up to about 1 um, so neighbouring pins of the
+south edge can swap places. The LEF gives the final order.
 
 3 Clocks
 ========

@@ -694,6 +694,21 @@ straps. Sign-off takes those crossings as the supply sources of each rail on a
 integration notes. The strap pitch is sized for the static IR drop budget of
 section 12.8.
 
+The straps are given in the table below. Each strap is a VDD and VSS pair.
+
+=====  ==========  ==========  ========  ==========
+Layer  Direction   Width (um)  Pitch     Offset
+=====  ==========  ==========  ========  ==========
+M5     vertical    0.120       5.4 um    0.3 um
+M6     horizontal  0.288       5.4 um    0.513 um
+M7     vertical    0.544       8.1 um    2.0 um
+=====  ==========  ==========  ========  ==========
+
+The straps end one row inside the die edge, about 20 nm from the edge pins.
+A pin on a strap layer that would lie within 0.1 um of a strap is moved
+along its edge, track by track, to the nearest free place once the grid is
+built.
+
 11 Clock Tree
 =============
 
@@ -873,6 +888,17 @@ add 2,247 um2. The 8,247 um2 at 48% utilization need about 17,180 um2. The L
 with a 216 x 108 um bounding box has 17,496 um2, which gives 47.1% at the
 estimate.
 
+The RTL is frozen at the sources of commit c9c5fcd (section 14). Its scan
+netlist has 5,679.7 um2 of standard cells at the floorplan stage (run r05),
+and the SRAMs 2,247.2 um2, 7,926.9 um2 together. At 48% this needs a core of
+16,514 um2. The core is the L inset by one row (0.27 um), so a 2:1 bounding
+box of height h has a core of 1.5 h^2 - 1.62 h um2, and 48% gives h = 105.47 um.
+On the 2.16 um grid of the height, the nearest outline at or under 48% is
+211.68 x 105.84 um: an L of 16,803 um2 (die) with a core of 16,632 um2, at
+47.7%. The three SRAMs of a column (100.8 um) then leave 5.0 um of the
+height, against 7.2 um now. Until the outline is fixed, the block keeps the
+216 x 108 um outline (core 17,321 um2, 45.8% at the floorplan stage).
+
 The west half has 11,664 um2 and the south leg 5,832 um2. With the south leg
 at about 20%, the west half holds about 61%, since the SRAMs and the datapath
 sit there.
@@ -899,11 +925,17 @@ layer, against 562 slots on M4 and 421 on M6.
 12.8 Static IR drop
 -------------------
 
-Each rail may drop 3% of 0.63 V, which is 18.9 mV, from the M8 crossings of
-section 10.6 to the cells. The eight SRAMs draw 12 mW at 1.5 mW each, about
-19 mA at 0.63 V (estimate). The standard-cell power comes from the workload
-run on the final netlist, so the strap pitch is sized from an estimate and is
-confirmed by the sign-off IR drop check.
+Each rail may drop 3% of its supply from the M8 crossings of section 10.6 to
+the cells. Sign-off takes the power of the sustained FUNC_HI workload on the
+final netlist at the typical corner, 0.7 V, where 3% is 21 mV. Each SRAM
+counts its Liberty power and 1.5 mW more. The 3% is shared with the chip grid
+above the M8 crossings, and the block keeps 2.2% of it (integration notes,
+section 4.2).
+
+The routed block (run r05) draws 90.0 mW, of which 54.2 mW are the SRAMs. The
+kit's SRAM model carries far more internal power than the 1.5 mW of each
+SRAM that the budget assumes, so the figure is pessimistic. The drop is
+1.72% on VDD and 1.95% on VSS.
 
 13 Scan
 =======
@@ -920,3 +952,11 @@ FUNC_LO and SHIFT times the functional paths on ``scan_clk``, and the
 crossings of section 9.5, which have no hold check in the functional modes,
 become paths between flops on one clock in capture. A load, capture and
 unload simulation has not been written either.
+
+14 RTL Freeze
+=============
+
+The RTL and the SRAM model are frozen at commit c9c5fcd. From then on an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit, and line and branch coverage runs in CI with every
+change. The first full pass (run r05) called for no RTL change.

@@ -17,6 +17,8 @@ r01    7c37f70              synthesis       n/a       n/a     n/a       n/a     
 r02    3f9da79              placement       +58.4     0       not run   107,080     n/a    5,988 um2
 r03    see record           placement       +52.2     0       not run   90,269      n/a    5,983 um2
 r04    see record           placement       +127.2    0       not run   21,253      n/a    5,880 um2
+r05a   see record           routed (trial)  -27.1     -77.9   -15.2     14          43     6,266 um2
+r05    3ee5498              ECO, sign-off   +25.5     0       +7.2      0           1      6,282 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -25,4 +27,9 @@ its global-route estimate overflows, so it did not go on to the clock tree.
 r03 kept the SRAM channels clear during placement and showed that the rest of
 the overflow needs a change of the plan or the RTL. r04 stacked the SRAMs in
 columns, so the word's bits run along y from the macros to the neck, and cut
-the overflow to a quarter.
+the overflow to a quarter. r05a was a trial pass to a routed database with
+the routers cut short, which showed every class of sign-off miss. r05 is the
+first full pass: clock trees, routing without overflow, an ECO on the routed
+database, GDS and the full sign-off in every mode. From r05 on, WNS and hold
+are sign-off's worst figures over the modes at SS and FF (hold), and DRC
+counts sign-off's router and deck markers.
