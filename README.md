@@ -92,9 +92,10 @@ The project needs these installed tools and nothing else:
 
 Each flow stage saves its database and runs again only when the content of
 its inputs changes. `build/` may be a link to a cache folder. Every stage
-runs at 10 threads, so that a run repeats exactly. `make signoff` took
-about 75 minutes for the stages after synthesis and 29 minutes for the sign-off run with the own checks on this machine's 15 cores (run r05), and `make ci` 17.3 minutes (content of commit e005151, while an ECO run shared the machine)
-on a clean clone.
+runs at 10 threads, so that a run repeats exactly. On this machine's 15
+cores, the stages after synthesis took about 75 minutes and the sign-off run
+with the own checks 29 minutes (run r05). `make ci` took 15.6 minutes on a
+clean clone of commit 1c497ab.
 
 ## Layout of the repository
 
