@@ -11,7 +11,7 @@ JOBS    ?= 6
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: all ci function early own-checks scan-shift clock-latency slvt-share signoff clean
+.PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share signoff clean
 
 all: place
 
@@ -50,6 +50,9 @@ FINAL_DB ?= $(FLOW_BUILD)/7_eco.odb
 scan-shift: $(FINAL_DB)
 	scripts/scan_shift.sh $(FINAL_DB)
 
+scan-capture: $(FINAL_DB)
+	scripts/scan_capture.sh $(FINAL_DB)
+
 clock-latency: $(FINAL_DB)
 	CLOCK_DB=$(FINAL_DB) CLOCK_THREADS=$(FLOW_CORES) $(OPENROAD_RUN) scripts/clock_latency.tcl
 
@@ -65,7 +68,7 @@ slvt-share: $(FINAL_DB)
 # if any did.
 # RECORD=--record renews runs/signoff.csv, the figures that sign-off's
 # record check holds later runs to.
-SIGNOFF_OWN = own-checks floorplan-check scan-shift clock-latency slvt-share
+SIGNOFF_OWN = own-checks floorplan-check scan-shift scan-capture clock-latency slvt-share
 RECORD ?=
 
 signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png

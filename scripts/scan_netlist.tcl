@@ -55,6 +55,7 @@ proc trace_chain {index} {
   }
   set net [$bterm getNet]
   set flops {}
+  set flop_inversions {}
   set inversions 0
   array set seen {}
   while {1} {
@@ -71,13 +72,14 @@ proc trace_chain {index} {
       if {[$object getName] ne "scan_out\[$index\]"} {
         return [list -1 $inversions $flops "ends on [$object getName]"]
       }
-      return [list [llength $flops] $inversions $flops ""]
+      return [list [llength $flops] $inversions $flops "" $flop_inversions]
     }
     if {[info exists seen([$object getId])]} {
       return [list -1 $inversions $flops "loop at [$object getName]"]
     }
     set seen([$object getId]) 1
     lappend flops $object
+    lappend flop_inversions $inversions
     incr inversions
     set net [[$object findITerm QN] getNet]
   }
@@ -93,16 +95,85 @@ foreach inst [$block getInsts] {
 set output [open $table w]
 puts $output "flops $scan_flops"
 for {set index 0} {$index < $chains} {incr index} {
-  lassign [trace_chain $index] length inversions flops problem
+  lassign [trace_chain $index] length inversions flops problem flop_inversions
   set scan_chain($index) $flops
   puts $output "chain $index $length $inversions"
   if {$problem ne ""} {
     utl::warn FLW 901 "Chain $index not traced: $problem"
   } else {
     utl::info FLW 902 "Chain $index: $length flops, $inversions inversions"
+    set scan_chain_inversions($index) [list $inversions $flop_inversions]
   }
 }
 close $output
+
+# ============================================================================
+# Flop order for capture
+# ============================================================================
+
+# Follows a flop clock back through buffers and clock gates to the OR cell
+# of its root. Returns the root and the gates passed on the way.
+proc clock_path {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gates {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list "port:[join $ports ,]" $gates]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [verilog_name $cell]
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [list [verilog_name $cell] $gates]
+    }
+  }
+  return [list "undriven" $gates]
+}
+
+proc verilog_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# One line per chained flop: chain, position from scan_in, inversions from
+# scan_in to its SI and from its state to scan_out, name, clock root and
+# clock gates. Sequential cells off the chains are listed after them.
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set output [open $::env(SCAN_ORDER) w]
+  foreach index [lsort -integer [array names scan_chain_inversions]] {
+    lassign $scan_chain_inversions($index) total flop_inversions
+    set position 0
+    foreach flop $scan_chain($index) inversions $flop_inversions {
+      lassign [clock_path $flop] root gates
+      if {[llength $gates] == 0} {
+        set gates -
+      }
+      puts $output [format "flop %d %d %d %d %s %s %s" $index $position $inversions \
+                      [expr {$total - $inversions}] [verilog_name $flop] $root [join $gates ,]]
+      incr position
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential] || [$master isBlock]} {
+      puts $output "unscanned [$master getName] [verilog_name $inst]"
+    }
+  }
+  close $output
+}
 
 # ============================================================================
 # Netlist
