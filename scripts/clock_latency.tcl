@@ -8,7 +8,7 @@
 # database is read if there is one, and otherwise the parasitics are
 # estimated from placement as the clock tree stage does.
 
-set modes             {FUNC_HI FUNC_LO SHIFT}
+set modes             {FUNC_HI FUNC_LO SHIFT CAPTURE}
 set corners           {SS FF}
 set insertion_target  350.0
 set insertion_margin   35.0
@@ -17,6 +17,7 @@ set skew_limit         80.0
 set mode_clocks(FUNC_HI)  {clk_a clk_b clk_otn pclk}
 set mode_clocks(FUNC_LO)  {clk_a clk_b clk_otn pclk}
 set mode_clocks(SHIFT)    {scan_clk}
+set mode_clocks(CAPTURE)  {scan_clk}
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]

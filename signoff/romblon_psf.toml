@@ -32,6 +32,21 @@ sdc  = ["constraints/FUNC_LO.sdc"]
 name = "SHIFT"
 sdc  = ["constraints/SHIFT.sdc"]
 
+[[mode]]
+name = "CAPTURE"
+sdc  = ["constraints/CAPTURE.sdc"]
+
+# Capture: the tester drives every input and strobes every output on
+# scan_clk with the 2.0 ns of the scan pins (constraints/CAPTURE.sdc). The
+# specification gives no port budget for this mode, so the project's own is
+# held here.
+[[timing.port]]
+name      = ["otn_*", "mb_*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*",
+             "pready", "pslverr", "irq", "scan_in*", "scan_out*"]
+modes     = ["CAPTURE"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # ============================================================================
 # Macros and inserted logic
 # ============================================================================
@@ -169,20 +184,20 @@ sources.VDD = [
   ["M7", 100.206, 12.5], ["M7", 108.306, 12.5], ["M7", 116.406, 12.5], ["M7", 124.506, 12.5],
   ["M7", 132.606, 12.5], ["M7", 140.706, 12.5], ["M7", 148.806, 12.5], ["M7", 156.906, 12.5],
   ["M7", 165.006, 12.5], ["M7", 173.106, 12.5], ["M7", 181.206, 12.5], ["M7", 189.306, 12.5],
-  ["M7", 197.406, 12.5], ["M7", 205.506, 12.5], ["M7", 213.606, 12.5], ["M7", 3.006, 37.5],
-  ["M7", 11.106, 37.5], ["M7", 19.206, 37.5], ["M7", 27.306, 37.5], ["M7", 35.406, 37.5],
-  ["M7", 43.506, 37.5], ["M7", 51.606, 37.5], ["M7", 59.706, 37.5], ["M7", 67.806, 37.5],
-  ["M7", 75.906, 37.5], ["M7", 84.006, 37.5], ["M7", 92.106, 37.5], ["M7", 100.206, 37.5],
-  ["M7", 108.306, 37.5], ["M7", 116.406, 37.5], ["M7", 124.506, 37.5], ["M7", 132.606, 37.5],
-  ["M7", 140.706, 37.5], ["M7", 148.806, 37.5], ["M7", 156.906, 37.5], ["M7", 165.006, 37.5],
-  ["M7", 173.106, 37.5], ["M7", 181.206, 37.5], ["M7", 189.306, 37.5], ["M7", 197.406, 37.5],
-  ["M7", 205.506, 37.5], ["M7", 213.606, 37.5], ["M7", 3.006, 62.5], ["M7", 11.106, 62.5],
-  ["M7", 19.206, 62.5], ["M7", 27.306, 62.5], ["M7", 35.406, 62.5], ["M7", 43.506, 62.5],
-  ["M7", 51.606, 62.5], ["M7", 59.706, 62.5], ["M7", 67.806, 62.5], ["M7", 75.906, 62.5],
-  ["M7", 84.006, 62.5], ["M7", 92.106, 62.5], ["M7", 100.206, 62.5], ["M7", 3.006, 87.5],
-  ["M7", 11.106, 87.5], ["M7", 19.206, 87.5], ["M7", 27.306, 87.5], ["M7", 35.406, 87.5],
-  ["M7", 43.506, 87.5], ["M7", 51.606, 87.5], ["M7", 59.706, 87.5], ["M7", 67.806, 87.5],
-  ["M7", 75.906, 87.5], ["M7", 84.006, 87.5], ["M7", 92.106, 87.5], ["M7", 100.206, 87.5],
+  ["M7", 197.406, 12.5], ["M7", 205.506, 12.5], ["M7", 3.006, 37.5], ["M7", 11.106, 37.5],
+  ["M7", 19.206, 37.5], ["M7", 27.306, 37.5], ["M7", 35.406, 37.5], ["M7", 43.506, 37.5],
+  ["M7", 51.606, 37.5], ["M7", 59.706, 37.5], ["M7", 67.806, 37.5], ["M7", 75.906, 37.5],
+  ["M7", 84.006, 37.5], ["M7", 92.106, 37.5], ["M7", 100.206, 37.5], ["M7", 108.306, 37.5],
+  ["M7", 116.406, 37.5], ["M7", 124.506, 37.5], ["M7", 132.606, 37.5], ["M7", 140.706, 37.5],
+  ["M7", 148.806, 37.5], ["M7", 156.906, 37.5], ["M7", 165.006, 37.5], ["M7", 173.106, 37.5],
+  ["M7", 181.206, 37.5], ["M7", 189.306, 37.5], ["M7", 197.406, 37.5], ["M7", 205.506, 37.5],
+  ["M7", 3.006, 62.5], ["M7", 11.106, 62.5], ["M7", 19.206, 62.5], ["M7", 27.306, 62.5],
+  ["M7", 35.406, 62.5], ["M7", 43.506, 62.5], ["M7", 51.606, 62.5], ["M7", 59.706, 62.5],
+  ["M7", 67.806, 62.5], ["M7", 75.906, 62.5], ["M7", 84.006, 62.5], ["M7", 92.106, 62.5],
+  ["M7", 100.206, 62.5], ["M7", 3.006, 87.5], ["M7", 11.106, 87.5], ["M7", 19.206, 87.5],
+  ["M7", 27.306, 87.5], ["M7", 35.406, 87.5], ["M7", 43.506, 87.5], ["M7", 51.606, 87.5],
+  ["M7", 59.706, 87.5], ["M7", 67.806, 87.5], ["M7", 75.906, 87.5], ["M7", 84.006, 87.5],
+  ["M7", 92.106, 87.5], ["M7", 100.206, 87.5],
 ]
 sources.VSS = [
   ["M7", 2.270, 25.0], ["M7", 10.370, 25.0], ["M7", 18.470, 25.0], ["M7", 26.570, 25.0],
@@ -191,19 +206,18 @@ sources.VSS = [
   ["M7", 99.470, 25.0], ["M7", 107.570, 25.0], ["M7", 115.670, 25.0], ["M7", 123.770, 25.0],
   ["M7", 131.870, 25.0], ["M7", 139.970, 25.0], ["M7", 148.070, 25.0], ["M7", 156.170, 25.0],
   ["M7", 164.270, 25.0], ["M7", 172.370, 25.0], ["M7", 180.470, 25.0], ["M7", 188.570, 25.0],
-  ["M7", 196.670, 25.0], ["M7", 204.770, 25.0], ["M7", 212.870, 25.0], ["M7", 2.270, 50.0],
-  ["M7", 10.370, 50.0], ["M7", 18.470, 50.0], ["M7", 26.570, 50.0], ["M7", 34.670, 50.0],
-  ["M7", 42.770, 50.0], ["M7", 50.870, 50.0], ["M7", 58.970, 50.0], ["M7", 67.070, 50.0],
-  ["M7", 75.170, 50.0], ["M7", 83.270, 50.0], ["M7", 91.370, 50.0], ["M7", 99.470, 50.0],
-  ["M7", 107.570, 50.0], ["M7", 115.670, 50.0], ["M7", 123.770, 50.0], ["M7", 131.870, 50.0],
-  ["M7", 139.970, 50.0], ["M7", 148.070, 50.0], ["M7", 156.170, 50.0], ["M7", 164.270, 50.0],
-  ["M7", 172.370, 50.0], ["M7", 180.470, 50.0], ["M7", 188.570, 50.0], ["M7", 196.670, 50.0],
-  ["M7", 204.770, 50.0], ["M7", 212.870, 50.0], ["M7", 2.270, 75.0], ["M7", 10.370, 75.0],
-  ["M7", 18.470, 75.0], ["M7", 26.570, 75.0], ["M7", 34.670, 75.0], ["M7", 42.770, 75.0],
-  ["M7", 50.870, 75.0], ["M7", 58.970, 75.0], ["M7", 67.070, 75.0], ["M7", 75.170, 75.0],
-  ["M7", 83.270, 75.0], ["M7", 91.370, 75.0], ["M7", 99.470, 75.0], ["M7", 107.570, 75.0],
-  ["M7", 2.270, 100.0], ["M7", 10.370, 100.0], ["M7", 18.470, 100.0], ["M7", 26.570, 100.0],
-  ["M7", 34.670, 100.0], ["M7", 42.770, 100.0], ["M7", 50.870, 100.0], ["M7", 58.970, 100.0],
-  ["M7", 67.070, 100.0], ["M7", 75.170, 100.0], ["M7", 83.270, 100.0], ["M7", 91.370, 100.0],
-  ["M7", 99.470, 100.0], ["M7", 107.570, 100.0],
+  ["M7", 196.670, 25.0], ["M7", 204.770, 25.0], ["M7", 2.270, 50.0], ["M7", 10.370, 50.0],
+  ["M7", 18.470, 50.0], ["M7", 26.570, 50.0], ["M7", 34.670, 50.0], ["M7", 42.770, 50.0],
+  ["M7", 50.870, 50.0], ["M7", 58.970, 50.0], ["M7", 67.070, 50.0], ["M7", 75.170, 50.0],
+  ["M7", 83.270, 50.0], ["M7", 91.370, 50.0], ["M7", 99.470, 50.0], ["M7", 107.570, 50.0],
+  ["M7", 115.670, 50.0], ["M7", 123.770, 50.0], ["M7", 131.870, 50.0], ["M7", 139.970, 50.0],
+  ["M7", 148.070, 50.0], ["M7", 156.170, 50.0], ["M7", 164.270, 50.0], ["M7", 172.370, 50.0],
+  ["M7", 180.470, 50.0], ["M7", 188.570, 50.0], ["M7", 196.670, 50.0], ["M7", 204.770, 50.0],
+  ["M7", 2.270, 75.0], ["M7", 10.370, 75.0], ["M7", 18.470, 75.0], ["M7", 26.570, 75.0],
+  ["M7", 34.670, 75.0], ["M7", 42.770, 75.0], ["M7", 50.870, 75.0], ["M7", 58.970, 75.0],
+  ["M7", 67.070, 75.0], ["M7", 75.170, 75.0], ["M7", 83.270, 75.0], ["M7", 91.370, 75.0],
+  ["M7", 99.470, 75.0], ["M7", 2.270, 100.0], ["M7", 10.370, 100.0], ["M7", 18.470, 100.0],
+  ["M7", 26.570, 100.0], ["M7", 34.670, 100.0], ["M7", 42.770, 100.0], ["M7", 50.870, 100.0],
+  ["M7", 58.970, 100.0], ["M7", 67.070, 100.0], ["M7", 75.170, 100.0], ["M7", 83.270, 100.0],
+  ["M7", 91.370, 100.0], ["M7", 99.470, 100.0],
 ]
