@@ -8,18 +8,64 @@ open_stage 2_2_macros
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Places pins in the given order along one edge. Layers alternate, and each
-# position is moved to the nearest track of its layer.
-proc place_edge {edge names start step} {
-  global pin_layers track pin_depth tech outline_width
+# Strap pairs of each layer that cross a pin edge, as (offset, pitch,
+# width, spacing) from the core edge, the way the power grid lays them
+set straps(M5)  [list $m5_offset $m5_pitch $m5_width $m5_spacing]
+set straps(M6)  [list $m6_offset $m6_pitch $m6_width $m6_spacing]
+set straps(M7)  [list $m7_offset $m7_pitch $m7_width $m7_spacing]
+
+# Pin centres that a strap pair keeps out, along the edge, as {low high}
+proc strap_bands {layer width} {
+  global straps core_margin outline_width pin_clearance
+  if {![info exists straps($layer)]} {
+    return {}
+  }
+  lassign $straps($layer) offset pitch strap_width spacing
+  set reach [expr {$pin_clearance + $width / 2.0}]
+  set bands {}
+  for {set center [expr {$core_margin + $offset}]} {$center < $outline_width} {set center [expr {$center + $pitch}]} {
+    lappend bands [list [expr {$center - $strap_width / 2.0 - $reach}] \
+                        [expr {$center + $strap_width * 1.5 + $spacing + $reach}]]
+  }
+  return $bands
+}
+
+# Places pins in the given order along one edge, layers alternating. Each
+# pin goes to the first track of its layer at or after its even position
+# that is clear of the straps and of the pin before it on that layer. The
+# push from a strap dies out within a few pins, because the even step is
+# wider than the pin_tracks that two pins of one layer need.
+proc place_edge {edge names start step end} {
+  global pin_layers track pin_depth tech outline_width pin_tracks
   set layers $pin_layers($edge)
+  foreach layer $layers {
+    set last($layer) -1e9
+  }
   set position $start
   set count 0
   foreach name $names {
     set layer [lindex $layers [expr {$count % [llength $layers]}]]
     lassign $track($layer) offset pitch
-    set on_track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
     set width [um [[$tech findLayer $layer] getWidth]]
+    set slot [expr {max($position, $last($layer) + $pin_tracks * $pitch)}]
+    foreach band [strap_bands $layer $width] {
+      lassign $band low high
+      if {$slot > $low && $slot < $high} {
+        set slot $high
+      }
+    }
+    set on_track [expr {$offset + ceil(($slot - $offset) / $pitch - 1e-6) * $pitch}]
+    foreach band [strap_bands $layer $width] {
+      lassign $band low high
+      if {$on_track > $low && $on_track < $high} {
+        set on_track [expr {$offset + ceil(($high - $offset) / $pitch - 1e-6) * $pitch}]
+      }
+    }
+    if {$on_track > $end} {
+      utl::error FLW 302 [format "No slot for %s on the %s edge: %.3f um is past its end at %.3f um" \
+        $name $edge $on_track $end]
+    }
+    set last($layer) $on_track
     switch $edge {
       west  { set location [list [expr {$pin_depth / 2}] $on_track]
               set size [list $pin_depth $width] }
@@ -64,7 +110,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 set west_pins [concat $ingress_control $ingress_data]
 set west_step [expr {($outline_height - 1.0) / [llength $west_pins]}]
-place_edge west $west_pins 0.5 $west_step
+place_edge west $west_pins 0.5 $west_step [expr {$outline_height - 0.5}]
 
 # ============================================================================
 # East of the south leg: egress
@@ -83,7 +129,7 @@ for {set byte 0} {$byte < 64} {incr byte} {
   lappend egress "mb_start\[$byte\]"
 }
 set east_step [expr {($neck_y - 1.0) / [llength $egress]}]
-place_edge east $egress 0.5 $east_step
+place_edge east $egress 0.5 $east_step [expr {$neck_y - 0.5}]
 
 # ============================================================================
 # South: test, clocks and resets, APB
@@ -107,9 +153,11 @@ for {set bit 0} {$bit < 32} {incr bit} {
 
 set clock_step 1.0
 set clock_start [expr {$south_clock_center - $clock_step * ([llength $clocks] - 1) / 2.0}]
-place_edge south $test [expr {$clock_start - $clock_step - [llength $test] * $south_pin_step}] $south_pin_step
-place_edge south $clocks $clock_start $clock_step
-place_edge south $apb $south_apb_start $south_pin_step
+set south_end [expr {$outline_width - 0.5}]
+place_edge south $test [expr {$clock_start - $clock_step - [llength $test] * $south_pin_step}] \
+  $south_pin_step $clock_start
+place_edge south $clocks $clock_start $clock_step $south_apb_start
+place_edge south $apb $south_apb_start $south_pin_step $south_end
 
 # ============================================================================
 # Every port placed

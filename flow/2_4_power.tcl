@@ -17,6 +17,11 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Notch walls, clear of the taps and endcaps
+set wall_blockages [add_notch_wall_blockages]
+utl::info FLW 404 [format "Cells kept %.2f um off the notch walls by %d blockages" \
+  $notch_wall_keepout $wall_blockages]
+
 # ============================================================================
 # Supply nets
 # ============================================================================
@@ -70,11 +75,11 @@ foreach net {VDD VSS} {
 # Pins clear of the straps
 # ============================================================================
 
-# The straps end one row inside the die, about 20 nm from the south pins of
-# the same layer, which breaks the spacing rule wherever a pin lies under a
-# strap. Each such pin moves along its edge, one track at a time, to the
+# The straps end one row inside the die, about 20 nm from the pins of the
+# same layer, which breaks the spacing rule wherever a pin lies under a
+# strap. The pin slots already leave the straps out, and any pin that a
+# strap still reaches moves along its edge, one track at a time, to the
 # nearest place clear of straps and other pins of its layer.
-set pin_clearance 0.100
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
@@ -126,6 +131,8 @@ dict for {layer pins} $pin_boxes {
   }
   lassign $track($layer) track_offset track_pitch
   set step [expr {round($track_pitch * $microns)}]
+  set width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+  set pin_gap [expr {$pin_tracks * $step - $width - 1}]
   foreach pin $pins {
     lassign $pin name x0 y0 x1 y1
     if {![overlaps [list $x0 $y0 $x1 $y1] $straps $margin]} {
@@ -137,14 +144,30 @@ dict for {layer pins} $pin_boxes {
         lappend others [lrange $other 1 4]
       }
     }
+    # Edge extent: the south edge runs the full width, the east edge only
+    # the south leg.
     set along_x [expr {$y0 == 0}]
+    if {$along_x} {
+      set edge_end [dbu $outline_width]
+    } elseif {$x0 == 0} {
+      set edge_end [dbu $outline_height]
+    } else {
+      set edge_end [dbu $neck_y]
+    }
+    set clear 0
     for {set shift 1} {$shift < 200} {incr shift} {
       set delta [expr {($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $step}]
       set box [expr {$along_x ? [list [expr {$x0 + $delta}] $y0 [expr {$x1 + $delta}] $y1]
                               : [list $x0 [expr {$y0 + $delta}] $x1 [expr {$y1 + $delta}]]}]
-      if {![overlaps $box $straps $margin] && ![overlaps $box $others $margin]} {
+      lassign $box a0 b0 a1 b1
+      set on_edge [expr {$along_x ? $a0 >= 0 && $a1 <= $edge_end : $b0 >= 0 && $b1 <= $edge_end}]
+      if {$on_edge && ![overlaps $box $straps $margin] && ![overlaps $box $others $pin_gap]} {
+        set clear 1
         break
       }
+    }
+    if {!$clear} {
+      utl::error FLW 403 "No place for $name on $layer clear of the straps within 100 tracks"
     }
     lassign $box x0 y0 x1 y1
     place_pin -pin_name $name -layer $layer -placed_status \

@@ -466,7 +466,11 @@ dict for {root flops} [lsort -stride 2 -index 0 $roots] {
 }
 
 # The supply gate checks every cell against the rails, so the cells are
-# put on rows first.
+# put on rows first. The notch walls are blocked again once the cells are
+# legal, because legalizing straight from the global placement left a flop
+# against the west wall unplaced (DPL-0036).
+detailed_placement
+add_notch_wall_blockages
 detailed_placement
 
 estimate_parasitics -placement

@@ -5,22 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_cts.tcl]
 
-# Slow and fast corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-
-# The fast SIMPLE views carry a few arcs (XOR, XNOR, HA) that the slow ones
-# lack. The slow arcs are used at both corners for those cells.
-suppress_message STA 1111
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_liberty -corner slow $macro_lib
-read_liberty -corner fast $macro_lib
+read_corner_libraries
 
 read_db $build_dir/3_place.odb
 read_sdc $flow_sdc
@@ -335,20 +320,75 @@ proc place_of {inst} {
   return [list [um $x] [um $y]]
 }
 
+# Delay buffers of one cell each next to a group head, nearest first:
+# below a root, above any other head.
+proc delay_chain {name level} {
+  global clock_delay_buffer
+  set head [db_inst $name]
+  set chain {}
+  if {$level eq "roots"} {
+    set net [[$head findITerm Y] getNet]
+    while {[llength [loads_of $net]] == 1} {
+      set inst [[lindex [loads_of $net] 0] getInst]
+      if {![string match clock_delay* [$inst getName]] || [[$inst getMaster] getName] ne $clock_delay_buffer} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+  } else {
+    set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$head findITerm $input] getNet]
+    while {[llength [loads_of $net]] == 1 && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {![string match clock_delay* [$inst getName]] || [[$inst getMaster] getName] ne $clock_delay_buffer} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $chain
+}
+
+# Takes a delay buffer out, its loads back on its input net
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {![string match clock_delay_net* [$output getName]]} {
+    utl::error FLW 607 "[$inst getName] drives [$output getName], which the balance did not make"
+  }
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Legalizing spreads a long delay chain, and its wires then push a small
+# group past the target (the 9 sinks of the clk_a select branch reached
+# 388.8 ps in run r05). Balance therefore also takes delay out, a whole
+# buffer step at a time, so that it never undershoots.
 proc balance {level} {
-  global clock_insertion_target clock_balance_tolerance head_root
+  global clock_insertion_target clock_balance_tolerance clock_delay_step head_root
   for {set round 0} {$round < 12} {incr round} {
     set means [mean_by head]
     set late [dict create]
+    set early [dict create]
     dict for {name mean} $means {
       set root $head_root($name)
       if {![dict exists $late $root] || $mean > [dict get $late $root]} {
         dict set late $root $mean
       }
+      if {![dict exists $early $root] || $mean < [dict get $early $root]} {
+        dict set early $root $mean
+      }
     }
     set added 0
     if {$level eq "roots"} {
       set deficits $late
+      set surpluses $early
     } else {
       set deficits [dict create]
       dict for {name mean} $means {
@@ -356,9 +396,18 @@ proc balance {level} {
           dict set deficits $name $mean
         }
       }
+      set surpluses $deficits
     }
+    set removed 0
     dict for {name mean} $deficits {
       set deficit [expr {$clock_insertion_target - $mean}]
+      set surplus_steps [expr {int(([dict get $surpluses $name] - $clock_insertion_target) / $clock_delay_step)}]
+      if {$surplus_steps > 0} {
+        foreach inst [lrange [delay_chain $name $level] 0 [expr {$surplus_steps - 1}]] {
+          remove_delay $inst
+          incr removed
+        }
+      }
       if {$deficit < $clock_balance_tolerance} {
         continue
       }
@@ -372,8 +421,8 @@ proc balance {level} {
       incr added [add_delay $pins [place_of $head] $deficit]
     }
     estimate_parasitics -placement
-    utl::info FLW 603 "Balance of the $level, round $round: $added delay buffers"
-    if {$added == 0} {
+    utl::info FLW 603 "Balance of the $level, round $round: $added delay buffers in, $removed out"
+    if {$added == 0 && $removed == 0} {
       break
     }
   }
@@ -445,7 +494,8 @@ set_false_path -setup -from [get_ports test_mode]
 # Setup is repaired at the slow corner and hold at the fast one, the SRAM
 # inputs' 50 ps hold included, with buffers on the data side only.
 repair_design
-repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_hold $cts_hold_margin
 
 detailed_placement
 optimize_mirroring

@@ -5,19 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 
-# Slow and fast corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_liberty -corner slow $macro_lib
-read_liberty -corner fast $macro_lib
+read_corner_libraries
 
 read_db $build_dir/4_cts.odb
 source $platform_dir/setRC.tcl
@@ -90,9 +78,9 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -placement
   }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-    -verbose
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_timing -setup -setup_margin $route_setup_margin -verbose
+  repair_hold $route_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_iterations $route_rounds {*}$congestion \
     -congestion_report_file $reports/5_1_congestion_repair.rpt

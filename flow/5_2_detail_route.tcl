@@ -21,6 +21,7 @@ if {![grt::have_routes]} {
 # Row fill
 # ============================================================================
 
+remove_notch_wall_blockages
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -5,19 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 
-# Slow and fast corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_liberty -corner slow $macro_lib
-read_liberty -corner fast $macro_lib
+read_corner_libraries
 
 read_db $build_dir/5_2_detail_route.odb
 set block [ord::get_db_block]

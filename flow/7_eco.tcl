@@ -6,19 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
 
-# Slow and fast corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_liberty -corner slow $macro_lib
-read_liberty -corner fast $macro_lib
+read_corner_libraries
 
 read_db $build_dir/6_final.odb
 source $platform_dir/setRC.tcl
@@ -77,65 +65,6 @@ proc net_pins {} {
   return $pins
 }
 
-report_slack "Before ECO"
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-set old_pins [net_pins]
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
-
-# Cells that are neither new nor resized are locked, so that legalizing
-# moves only those and routed wires elsewhere stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::info FLW 952 "Cells locked for legalizing: [llength $locked] of [llength [$block getInsts]]"
-
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-filler_placement $fill_cells
-global_connect
-
-# ============================================================================
-# Reroute of the touched nets
-# ============================================================================
-
-set touched 0
-dict for {name terms} [net_pins] {
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $terms} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-utl::info FLW 953 "Nets new or changed by the ECO: $touched"
-
-set congestion [expr {$route_keep_congestion ? "-allow_congestion" : ""}]
-global_route -end_incremental -congestion_iterations $route_rounds {*}$congestion \
-  -congestion_report_file $reports/7_eco_congestion.rpt
-
 # The router can stop on a pin without an access point (DRT-1231), on a net
 # that the ECO did not touch but whose neighbourhood it changed. That net's
 # wires are removed and the route is run again.
@@ -168,9 +97,98 @@ proc route_eco {} {
   utl::error FLW 959 "Detailed routing of the ECO stopped on pin access four times"
 }
 
-if {$detail_route_last_pass < 0} {
-  utl::warn FLW 954 "Development run: detailed routing skipped"
-} else {
+# Each round's database is saved and then extracted in a session of its
+# own, because extraction drops the router's patches from the database it
+# runs in, and a later round would route on without them.
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc save_and_extract {} {
+  global build_dir flow_dir
+  save_stage 7_eco
+  write_def $build_dir/7_eco.def
+  write_verilog $build_dir/7_eco.v
+  set ::env(EXTRACT_DB) $build_dir/7_eco.odb
+  set ::env(EXTRACT_SPEF) $build_dir/7_eco.spef
+  exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/extract.tcl \
+    > $build_dir/logs/7_eco_extract.log 2>@1
+  read_spef -corner slow $build_dir/7_eco.spef
+  read_spef -corner fast $build_dir/7_eco.spef
+}
+
+proc eco_clean {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0.0} {
+        return 0
+      }
+    }
+  }
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
+# One round: repair on the parasitics read last, legalize the new and
+# resized cells, and route the nets that changed.
+proc eco_round {round} {
+  global block fill_cells eco_setup_margin eco_hold_margin route_rounds route_keep_congestion
+  global detail_route_last_pass reports
+
+  set old_pins [net_pins]
+  set old_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  add_notch_wall_blockages
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  repair_hold $eco_hold_margin
+
+  # Cells that are neither new nor resized are locked, so that legalizing
+  # moves only those and routed wires elsewhere stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
+        && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 952 "Round $round: cells locked for legalizing: [llength $locked] of [llength [$block getInsts]]"
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  remove_notch_wall_blockages
+  filler_placement $fill_cells
+  global_connect
+
+  # Reroute of the touched nets
+  set touched 0
+  dict for {name terms} [net_pins] {
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $terms} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  utl::info FLW 953 "Round $round: nets new or changed by the ECO: $touched"
+
+  set congestion [expr {$route_keep_congestion ? "-allow_congestion" : ""}]
+  global_route -end_incremental -congestion_iterations $route_rounds {*}$congestion \
+    -congestion_report_file $reports/7_eco_congestion.rpt
+
+  if {$detail_route_last_pass < 0} {
+    utl::warn FLW 954 "Development run: detailed routing skipped"
+    return
+  }
   if {$detail_route_last_pass < 64} {
     utl::warn FLW 956 "Development run: detailed routing stops after pass $detail_route_last_pass"
   }
@@ -192,30 +210,37 @@ if {$detail_route_last_pass < 0} {
         incr rerouted
       }
     }
-    utl::info FLW 957 "Nets routed again after violations: $rerouted"
+    utl::info FLW 957 "Round $round: nets routed again after violations: $rerouted"
     route_eco
   }
 }
-check_antennas -report_file $reports/7_eco_antennas.txt
+
+report_slack "Before ECO"
 
 # ============================================================================
-# ECO database
+# Repair rounds
 # ============================================================================
 
-global_connect
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-write_verilog $build_dir/7_eco.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
-read_spef -corner slow $build_dir/7_eco.spef
-read_spef -corner fast $build_dir/7_eco.spef
+# The repair sees the routed parasitics of existing nets only. A net that it
+# buffers counts as having no wire until it is routed and extracted, so a
+# slew that it mends can still miss after routing (three pins at 0.35 ns in
+# run r05). A second round repairs on the extraction of the first.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_round $round
+  save_and_extract
+  report_slack "After ECO round $round"
+  utl::info FLW 960 [format "Round %d: %d slew and %d capacitance violations" $round \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  if {[eco_clean] || $detail_route_last_pass < 0} {
+    break
+  }
+}
 
 # ============================================================================
 # Reports
 # ============================================================================
+
+check_antennas -report_file $reports/7_eco_antennas.txt
 
 report_slack "After ECO"
 report_design_area

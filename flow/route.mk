@@ -99,7 +99,7 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow-stamp-force
 eco: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png
 
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb flow-stamp-force
-	$(call route_stage,7_eco,$< $(FLOW_BUILD)/6_final.spef flow/settings_eco.tcl)
+	$(call route_stage,7_eco,$< $(FLOW_BUILD)/6_final.spef flow/settings_eco.tcl flow/extract.tcl)
 
 $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
 	$(call gds_stream,7_eco)

@@ -36,15 +36,22 @@ set tie_hi        TIEHIx1_ASAP7_75t_L
 set tie_lo        TIELOx1_ASAP7_75t_L
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
+# The kit's delay cells, barred above with the other fractional-drive cells,
+# are freed for hold repair only. Most hold buffers sit on the ingress
+# inputs and the SRAM write data (run r05), where one delay cell takes the
+# place of a chain of BUFx2.
+set hold_cells    {HB*_ASAP7_75t_R}
+
 # ============================================================================
 # Outline
 # ============================================================================
 
 # L outline: the west half and the south leg of a 2:1 box, whose north-east
 # quarter is the notch kept for the FEC encoder. The height is a multiple of
-# both the row height and the M4 pitch (2.16 um). The core keeps one row
-# from the die edge, because pdngen drops the vias of a rail on the die edge.
-set outline_height  108.0
+# both the row height and the M4 pitch (2.16 um), and the outline is the one
+# fixed at RTL freeze. The core keeps one row from the die edge, because
+# pdngen drops the vias of a rail on the die edge.
+set outline_height  105.84
 set outline_width   [expr {2 * $outline_height}]
 set neck_x          [expr {$outline_width / 2}]
 set neck_y          [expr {$outline_height / 2}]
@@ -62,6 +69,22 @@ proc l_shape {inset} {
 set die_outline   [l_shape 0.0]
 set core_outline  [l_shape $core_margin]
 set notch  [list $neck_x $neck_y $outline_width $outline_height]
+
+# No cell is placed within this distance of the notch walls. A cell against
+# a wall leaves its pins' wiring 10 nm from the notch obstruction, which the
+# router then crowds against the M2 spacing rule (run r05).
+set notch_wall_keepout  1.08
+
+proc notch_wall_boxes {} {
+  global neck_x neck_y outline_width outline_height core_margin notch_wall_keepout
+  set wall_x [expr {$neck_x - $core_margin}]
+  set wall_y [expr {$neck_y - $core_margin}]
+  return [list \
+    [list [expr {$wall_x - $notch_wall_keepout}] [expr {$wall_y - $notch_wall_keepout}] \
+          $wall_x [expr {$outline_height - $core_margin}]] \
+    [list $wall_x [expr {$wall_y - $notch_wall_keepout}] \
+          [expr {$outline_width - $core_margin}] $wall_y]]
+}
 
 # Standard cells and SRAMs over the L core area, from the scan netlist,
 # within 45% and 51%
@@ -104,6 +127,11 @@ set pin_layers(west)   {M4 M6}
 set pin_layers(east)   {M4 M6}
 set pin_layers(south)  {M5 M7}
 set pin_depth          0.240
+
+# Edge gap from a pin to a strap, and the tracks from a pin to the next
+# one of its layer
+set pin_clearance      0.100
+set pin_tracks         2
 
 # Track grids (offset, pitch) of the pin layers, from make_tracks
 set track(M4)  {0.012 0.048}

@@ -22,6 +22,12 @@ set route_repair_rounds   3
 set route_setup_margin    5.0
 set route_hold_margin    10.0
 
+# Slew and capacitance margins of that repair, in percent of the limits.
+# The long nets of the P4 word across the neck reached 457 ps against the
+# 320 ps limit once routed, from under 350 ps on the global route (r05).
+set route_slew_margin    25
+set route_cap_margin     10
+
 # Last detailed-route pass, counted from 0. The router stops sooner once
 # clean.
 set detail_route_last_pass  64

@@ -160,8 +160,9 @@ SHIFT     scan_clk   6,513  339.1      77.3
 
 The skew is taken over every sink of the mode. The 9 clk_a sinks in FUNC_LO
 are the select branch of the core clock multiplexer. They were already late
-on placement parasitics (375.8 ps after the tree), and the tree balance can
-only add delay.
+on placement parasitics (388.8 ps after the tree, from the tree stage's
+summary), behind a chain of 14 delay buffers that the tree balance had put
+ahead of the branch and legalizing had spread.
 
 5 Worst Path
 ============

@@ -99,6 +99,26 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $inside] == 0}] notch_cells "[llength $inside] instances in the notch [lrange $inside 0 4]"
 
+# Only taps and endcaps within the keep-out along the notch walls
+set near_wall {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach strip [notch_wall_boxes] {
+    lassign $strip x0 y0 x1 y1
+    if {[um [$box xMax]] > $x0 + 1e-6 && [um [$box xMin]] < $x1 - 1e-6
+        && [um [$box yMax]] > $y0 + 1e-6 && [um [$box yMin]] < $y1 - 1e-6} {
+      lappend near_wall [$inst getName]
+      break
+    }
+  }
+}
+result [expr {[llength $near_wall] == 0}] notch_walls \
+  [format "%d cells within %.2f um of the notch walls %s" [llength $near_wall] $notch_wall_keepout \
+    [lrange $near_wall 0 4]]
+
 set rows 0
 foreach row [$block getRows] {
   if {[in_notch [$row getBBox]]} {
