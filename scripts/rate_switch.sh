@@ -6,41 +6,269 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${1:-$root/rtl}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+jobs=${RATE_SWITCH_JOBS:-2}
+simulator=${RATE_SWITCH_SIM:-verilator}
+
+# RTL folder, or --netlist with the routed netlist and an optional sed edit
+netlist=""
+edit=""
+if [ "${1:-}" = "--netlist" ]; then
+  netlist=${2:-$root/build/romblon_psf/7_eco.v}
+  edit=${3:-}
+  simulator=icarus
+  out=${RATE_SWITCH_OUT:-$root/build/checks/rate_switch_netlist}
+else
+  rtl=${1:-$root/rtl}
+  out=${RATE_SWITCH_OUT:-$root/build/checks/rate_switch}
+fi
 
 fail() {
   echo "RATE SWITCH FAIL: $1"
   exit 1
 }
 
+# ============================================================================
 # Tools and sources
-for tool in iverilog vvp timeout; do
+# ============================================================================
+
+for tool in iverilog vvp timeout awk; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\).*/\1/p' | head -n 1)
 [ "${version:-0}" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found ${version:-none}"
-[ -d "$rtl" ] || fail "no RTL folder $rtl"
-rtl=$(cd "$rtl" && pwd)
-ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL files in $rtl"
+case "$simulator" in
+  verilator)
+    command -v verilator > /dev/null || fail "verilator not found"
+    version=$(verilator --version | sed -n 's/^Verilator \([0-9]*\).*/\1/p')
+    [ "${version:-0}" -ge 5 ] || fail "Verilator 5 or later needed, found ${version:-none}"
+    ;;
+  icarus) ;;
+  *) fail "RATE_SWITCH_SIM must be verilator or icarus, not $simulator" ;;
+esac
+
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+  netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+  if [ -n "$edit" ]; then
+    [ -f "$edit" ] || fail "no netlist edit $edit"
+    edit=$(cd "$(dirname "$edit")" && pwd)/$(basename "$edit")
+  fi
+  models=$flow_home/platforms/asap7/verilog/stdcell
+  cell_models=()
+  for group in AO INVBUF OA SEQ SIMPLE; do
+    model=$(ls "$models"/asap7sc7p5t_${group}_RVT_*.v 2> /dev/null | head -n 1)
+    [ -n "$model" ] || fail "no $group cell models in $models"
+    cell_models+=("$model")
+  done
+  [ -f "$models/empty.v" ] || fail "no physical cell models in $models"
+  cell_models+=("$models/empty.v")
+else
+  [ -d "$rtl" ] || fail "no RTL folder $rtl"
+  rtl=$(cd "$rtl" && pwd)
+  ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL files in $rtl"
+fi
 
 cd "$root"
-out=build/checks/rate_switch
 rm -rf "$out"
-mkdir -p "$out" || fail "cannot create $out"
+mkdir -p "$out/runs" || fail "cannot create $out"
 
+# ============================================================================
+# Design under test
+# ============================================================================
+
+bench=(tb/romblon_psf_bench_pkg.sv tests/rate_switch_tb.sv)
+
+if [ -n "$netlist" ]; then
+  echo "Netlist: $netlist"
+  [ -z "$edit" ] || echo "Netlist edit: $edit"
+  echo "Zero-delay netlist simulation: the cells carry no delays and no SDF is read."
+  echo "Every flop and SRAM output is delayed by 20 ps only to order the clock edges."
+
+  source_netlist=$netlist
+  if [ -n "$edit" ]; then
+    sed -f "$edit" "$netlist" > "$out/netlist_edited.v" || fail "netlist edit failed"
+    cmp -s "$netlist" "$out/netlist_edited.v" && fail "the netlist edit changed nothing"
+    source_netlist=$out/netlist_edited.v
+  fi
+
+  # The kit models are RVT only, so every cell is renamed to its RVT twin.
+  # A clock edge reaches all flops in one time step through zero-delay
+  # cells, in an order the simulator does not define, so each flop output
+  # is delayed by 20 ps. The new nets are implicit, because Icarus refuses
+  # a declaration after use.
+  awk '
+    BEGIN { print "`timescale 1ps/1ps" }
+    /^ [A-Za-z]/ { gsub(/_ASAP7_75t_(L|SL) /, "_ASAP7_75t_R ") }
+    /^ fakeregfile_128x64 / { sub(/fakeregfile_128x64 /, "fakeregfile_128x64_delayed ") }
+    /^ (SDFHx1|DFFASRHQNx1)_/ { flop = 1 }
+    flop && /\.QN\([^)]/ {
+      start = index($0, ".QN(") + 4
+      rest = substr($0, start)
+      net = substr(rest, 1, index(rest, ")") - 1)
+      count++
+      sub(/\.QN\([^)]*\)/, ".QN(flop_qn_" count ")")
+      delayed[count] = net
+    }
+    /\);$/ { flop = 0 }
+    /^endmodule/ {
+      for (i = 1; i <= count; i++) {
+        print " assign #20 " delayed[i] " = flop_qn_" i ";"
+      }
+    }
+    { print }
+  ' "$source_netlist" > "$out/netlist_sim.v" || fail "netlist not prepared"
+  delayed=$(grep -c '^ assign #20 ' "$out/netlist_sim.v")
+  flops=$(grep -c -E '^ (SDFHx1|DFFASRHQNx1)_' "$out/netlist_sim.v")
+  [ "$flops" -gt 0 ] && [ "$delayed" -eq "$flops" ] || fail "$delayed flop outputs delayed, $flops flops in the netlist"
+  grep -q '^ fakeregfile_128x64_delayed ' "$out/netlist_sim.v" || fail "no SRAM in the netlist"
+  grep -q '(core_clk)' "$out/netlist_sim.v" || fail "no net core_clk at the multiplexer output"
+  echo "$flops flop outputs delayed"
+
+  # SRAM read data are delayed the same way
+  cat > "$out/sram_delayed.v" << 'EOF'
+`timescale 1ps/1ps
+module fakeregfile_128x64_delayed (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+  logic [63:0] read_data;
+  fakeregfile_128x64 u_macro (.rclk(rclk), .wclk(wclk), .ren_in(ren_in), .wen_in(wen_in),
+                              .raddr_in(raddr_in), .waddr_in(waddr_in), .wdata_in(wdata_in),
+                              .wmask_in(wmask_in), .rdata_out(read_data));
+  assign #20 rdata_out = read_data;
+endmodule
+EOF
+  design=("$out/netlist_sim.v" "$out/sram_delayed.v" "${cell_models[@]}" models/fakeregfile_128x64.sv)
+  defines=(-DNETLIST)
+else
+  echo "RTL: $rtl, simulated with $simulator"
+  design=(tests/cell_models.sv "$rtl"/*.sv models/fakeregfile_128x64.sv)
+  defines=()
+fi
+
+# ============================================================================
 # Build
-iverilog -g2012 -s rate_switch_tb -o "$out/rate_switch.vvp" \
-  tests/cell_models.sv tests/rate_switch_tb.sv \
-  "$rtl"/*.sv models/fakeregfile_128x64.sv > "$out/build.log" 2>&1 \
-  || { grep -v "constant selects in always_" "$out/build.log"; fail "build error, see $out/build.log"; }
+# ============================================================================
 
-# Run, with -N so that $stop exits with 1
-timeout 1800 vvp -N "$out/rate_switch.vvp" > "$out/run.log" 2>&1
-status=$?
-grep -v -e '\$finish called' -e '\$stop called' "$out/run.log"
+if [ "$simulator" = verilator ]; then
+  timeout 1800 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+    --top-module rate_switch_tb -Mdir "$out/obj" "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
+    || { grep '%Error' "$out/build.log" | head -20; fail "build error, see $out/build.log"; }
+  simulate=("$out/obj/Vrate_switch_tb")
+  run_limit=900
+else
+  iverilog -g2012 "${defines[@]}" -s rate_switch_tb -o "$out/rate_switch.vvp" \
+    "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
+    || { grep -v -e 'sorry: ifnone' -e 'constant selects' "$out/build.log" | head -20; \
+         fail "build error, see $out/build.log"; }
+  simulate=(vvp -N "$out/rate_switch.vvp")
+  run_limit=10800
+fi
 
-[ $status -ne 124 ] || fail "time-out after 1800 s"
-grep -q '^RATE SWITCH FAIL' "$out/run.log" && exit 1
-grep -q '^RATE SWITCH PASS$' "$out/run.log" || fail "simulation ended without a verdict (exit $status)"
-[ $status -eq 0 ] || fail "simulator exit $status"
+# ============================================================================
+# Runs
+# ============================================================================
+
+# clk_b offsets spread over one clk_b period. Their remainders modulo 20 ps
+# are 0, 5, 10 and 15 ps, so over a run the clk_b edges meet clk_a edges
+# exactly or come within 5, 10 or 15 ps of them.
+offsets="0 165 330 495 660 825 990 1155"
+
+runs=()
+for offset in $offsets; do
+  runs+=("reset_sweep_$offset +profiles=reset +plan=sweep +offset_ps=$offset")
+done
+if [ -n "$netlist" ]; then
+  runs+=("longest_streaming_165 +profiles=longest +plan=streaming +offset_ps=165")
+else
+  for offset in $offsets; do
+    runs+=("longest_sweep_$offset +profiles=longest +plan=sweep +offset_ps=$offset")
+  done
+  runs+=("reset_recovery_137 +profiles=reset +plan=recovery +offset_ps=137")
+fi
+
+# RATE_SWITCH_ONLY picks runs by name, for example reset_sweep
+if [ -n "${RATE_SWITCH_ONLY:-}" ]; then
+  picked=()
+  for entry in "${runs[@]}"; do
+    [[ ${entry%% *} =~ $RATE_SWITCH_ONLY ]] && picked+=("$entry")
+  done
+  [ "${#picked[@]}" -gt 0 ] || fail "no run matches RATE_SWITCH_ONLY=$RATE_SWITCH_ONLY"
+  runs=("${picked[@]}")
+  echo "Only the runs matching $RATE_SWITCH_ONLY"
+fi
+
+start=$(date +%s)
+for entry in "${runs[@]}"; do
+  read -r name plusargs <<< "$entry"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  (
+    # $stop ends vvp -N and Verilator with a non-zero exit
+    timeout "$run_limit" "${simulate[@]}" $plusargs > "$out/runs/$name.log" 2>&1
+    echo $? > "$out/runs/$name.status"
+  ) &
+done
+wait
+echo "${#runs[@]} runs in $(( $(date +%s) - start )) s"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+failed=0
+for entry in "${runs[@]}"; do
+  read -r name plusargs <<< "$entry"
+  log=$out/runs/$name.log
+  status=$(cat "$out/runs/$name.status" 2> /dev/null || echo missing)
+  echo
+  echo "== $name"
+  grep -e '^run:' -e '^switch ' -e '^  ' -e '^core clock:' -e '^columns:' -e '^superframes received:' \
+       -e '^buffer fill' -e '^recovery ' -e '^ERROR' "$log"
+  if [ "$status" = 124 ]; then
+    echo "$name: time-out after $run_limit s"
+    failed=$((failed + 1))
+  elif grep -q '^RATE SWITCH FAIL' "$log"; then
+    grep '^RATE SWITCH FAIL' "$log"
+    failed=$((failed + 1))
+  elif ! grep -q '^RATE SWITCH PASS$' "$log"; then
+    echo "$name: ended without a verdict (exit $status)"
+    failed=$((failed + 1))
+  elif [ "$status" != 0 ]; then
+    echo "$name: simulator exit $status"
+    failed=$((failed + 1))
+  fi
+done
+
+echo
+awk '
+  /^core clock:/ {
+    for (i = 1; i <= NF; i++) {
+      if ($i == "high") high = (high == "" || $(i + 1) + 0 < high) ? $(i + 1) + 0 : high
+      if ($i == "low") low = (low == "" || $(i + 1) + 0 < low) ? $(i + 1) + 0 : low
+    }
+  }
+  /^switch [0-9]+ / { switches++ }
+  /^  aligned at superframe/ { if ($4 + 0 > worst) worst = $4 + 0 }
+  /^columns:/ { sent += $2; received += $4 }
+  END {
+    printf "all runs: %d switches, shortest core clock pulse %s ps high and %s ps low, ", switches, high, low
+    printf "%d columns received in order of %d sent, realignment within %d superframes\n", received, sent, worst
+  }
+' "$out"/runs/*.log
+
+if [ "$failed" -gt 0 ]; then
+  echo "RATE SWITCH FAIL: $failed of ${#runs[@]} runs failed"
+  exit 1
+fi
+echo "RATE SWITCH PASS"
 exit 0

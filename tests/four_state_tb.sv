@@ -2,9 +2,13 @@
 // four_state_tb.sv    Unknown control outputs after reset
 // ============================================================================
 
+`include "tb/romblon_psf_bench_pkg.sv"
+
 `timescale 1ps/1ps
 
 module four_state_tb;
+
+  import romblon_psf_bench_pkg::*;
 
   // ==========================================================================
   // Times and registers
@@ -18,12 +22,6 @@ module four_state_tb;
   localparam longint RELEASE_AT = 64'd60_100;
   localparam longint END_AT     = 64'd560_000;
 
-  localparam logic [11:0] CTRL      = 12'h000;
-  localparam logic [11:0] STATUS    = 12'h004;
-  localparam logic [11:0] IRQ_EN    = 12'h00C;
-  localparam logic [11:0] BUF_START = 12'h018;
-
-  localparam int CREDIT_MAX    = 16;
   localparam int BURST_COLUMNS = 24;
 
   // ==========================================================================
@@ -62,6 +60,7 @@ module four_state_tb;
   // Device
   // ==========================================================================
 
+  logic         scan_clk  = 1'b0;
   logic         otn_valid;
   logic [511:0] otn_data;
   logic [7:0]   otn_tag;
@@ -80,40 +79,12 @@ module four_state_tb;
   logic         pready;
   logic         pslverr;
   logic         irq;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
   logic [15:0]  scan_out;
 
-  romblon_psf dut (
-    .clk_a       (clk_a),
-    .clk_b       (clk_b),
-    .clk_otn     (clk_otn),
-    .pclk        (pclk),
-    .scan_clk    (1'b0),
-    .rst_core_n  (rst_core_n),
-    .rst_otn_n   (rst_otn_n),
-    .presetn     (presetn),
-    .otn_valid   (otn_valid),
-    .otn_data    (otn_data),
-    .otn_tag     (otn_tag),
-    .mb_valid    (mb_valid),
-    .mb_data     (mb_data),
-    .mb_start    (mb_start),
-    .mb_credit   (mb_credit),
-    .mb_rate_sel (mb_rate_sel),
-    .mb_rate_ack (mb_rate_ack),
-    .psel        (psel),
-    .penable     (penable),
-    .pwrite      (pwrite),
-    .paddr       (paddr),
-    .pwdata      (pwdata),
-    .prdata      (prdata),
-    .pready      (pready),
-    .pslverr     (pslverr),
-    .irq         (irq),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .scan_in     (16'd0),
-    .scan_out    (scan_out)
-  );
+  romblon_psf dut (.*);
 
   // ==========================================================================
   // Output check
@@ -165,7 +136,7 @@ module four_state_tb;
   always @(posedge clk_a) begin
     if (rst_core_n !== 1'b1) begin
       release_edges = 0;
-      grant_left    = CREDIT_MAX;
+      grant_left    = reset_value(CREDIT_MAX);
       credit_pipe   = 4'd0;
       mb_credit   <= 1'b0;
     end else begin
@@ -251,8 +222,8 @@ module four_state_tb;
 
     // Start level of 8 words and the underflow event on irq
     apb_access(1'b1, BUF_START, 32'd8, data);
-    apb_access(1'b1, IRQ_EN, 32'h4, data);
-    apb_access(1'b1, CTRL, 32'h1, data);
+    apb_access(1'b1, IRQ_EN, 32'h1 << EV_UNDERFLOW, data);
+    apb_access(1'b1, CTRL, RUN, data);
     burst_left = BURST_COLUMNS;
 
     // One read while the words leave
