@@ -11,7 +11,8 @@ JOBS    ?= 6
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share signoff clean
+.PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share \
+  rate-switch-netlist signoff clean
 
 all: place
 
@@ -59,6 +60,12 @@ clock-latency: $(FINAL_DB)
 slvt-share: $(FINAL_DB)
 	SLVT_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/slvt_share.tcl
 
+# The rate switch on the routed netlist, without delays
+FINAL_NETLIST ?= $(FLOW_BUILD)/7_eco.v
+
+rate-switch-netlist: $(FINAL_NETLIST)
+	RATE_SWITCH_JOBS=$(JOBS) scripts/rate_switch.sh --netlist $(FINAL_NETLIST)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -68,10 +75,11 @@ slvt-share: $(FINAL_DB)
 # if any did.
 # RECORD=--record renews runs/signoff.csv, the figures that sign-off's
 # record check holds later runs to.
-SIGNOFF_OWN = own-checks floorplan-check scan-shift scan-capture clock-latency slvt-share
+SIGNOFF_OWN = own-checks floorplan-check scan-shift scan-capture clock-latency slvt-share \
+  views-check rate-switch-netlist
 RECORD ?=
 
-signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png
+signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png views
 	@status=0; \
 	$(SIGNOFF) -j $(JOBS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_OWN); do \

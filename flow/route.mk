@@ -115,18 +115,23 @@ $(FLOW_BUILD)/7_eco.png: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
 
 # One OpenROAD session for each mode and corner, because with several
 # corners loaded the fast model gets the slow clock-to-output. VIEWS_STAGE
-# picks the routed database, 6_final or 7_eco.
-VIEWS_STAGE  ?= 7_eco
-VIEWS_DIR     = $(FLOW_BUILD)/views
-VIEW_MODES    = FUNC_HI FUNC_LO SHIFT
-VIEW_CORNERS  = slow fast
-VIEW_INPUTS   = $(FLOW_BUILD)/$(VIEWS_STAGE).odb $(FLOW_BUILD)/$(VIEWS_STAGE).spef \
-  flow/views.tcl flow/settings.tcl flow/settings_route.tcl flow/load.tcl \
-  $(wildcard constraints/*.sdc)
-VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+# picks the routed database, 6_final or 7_eco. The text views (LEF, Liberty
+# and SDC) are committed in views/, and sign-off compares them with the
+# ones built here.
+VIEWS_STAGE   ?= 7_eco
+VIEWS_DIR      = $(FLOW_BUILD)/views
+VIEWS_SOURCE   = views
+VIEW_MODES     = FUNC_HI FUNC_LO SHIFT CAPTURE
+VIEW_CORNERS   = slow fast
+VIEW_INPUTS    = $(FLOW_BUILD)/$(VIEWS_STAGE).odb $(FLOW_BUILD)/$(VIEWS_STAGE).spef \
+  flow/views.tcl flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+VIEW_MODELS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(DESIGN)_$(mode)_$(corner)))
+VIEW_TEXT      = $(DESIGN).lef $(addsuffix .lib,$(VIEW_MODELS)) $(addsuffix .sdc,$(VIEW_MODELS))
 
-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS)
+.PHONY: views-update views-check views-check-lef views-check-models views-check-sdc views-check-cases pin-order
+
+views: $(VIEWS_DIR)/$(DESIGN).lef $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(model).lib)
 
 $(FLOW_BUILD)/7_eco.spef: $(FLOW_BUILD)/7_eco.odb
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
@@ -143,9 +148,9 @@ define view_session
 	  $(VIEWS_STAGE))
 endef
 
-# The abstract, netlist, parasitics and mode constraints come with the first
-# session.
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) flow-stamp-force
+# The abstract, netlist and the links to the GDS and SPEF come with the
+# first session. The SDC of a mode comes with its model.
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) $(FLOW_BUILD)/$(VIEWS_STAGE).gds flow-stamp-force
 	$(call view_session,$@,all,slow)
 
 $(VIEWS_DIR)/$(DESIGN)_%_slow.lib: $(VIEW_INPUTS) flow-stamp-force
@@ -153,3 +158,40 @@ $(VIEWS_DIR)/$(DESIGN)_%_slow.lib: $(VIEW_INPUTS) flow-stamp-force
 
 $(VIEWS_DIR)/$(DESIGN)_%_fast.lib: $(VIEW_INPUTS) flow-stamp-force
 	$(call view_session,$@,$*,fast)
+
+# Copies the text views just built into views/, to be committed
+views-update: views
+	@mkdir -p $(VIEWS_SOURCE)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_TEXT)) $(VIEWS_SOURCE)/
+
+# ============================================================================
+# View checks
+# ============================================================================
+
+VIEWS_CHECK_DIR = $(FLOW_BUILD)/views_check
+
+views-check: views-check-lef views-check-sdc views-check-models
+
+views-check-lef: views
+	tclsh scripts/check_views_lef.tcl $(VIEWS_DIR)/$(DESIGN).lef $(FLOW_BUILD)/$(VIEWS_STAGE).def
+
+views-check-sdc: views
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  VIEWS_MODES='$(VIEW_MODES)' VIEWS_CORNERS='$(VIEW_CORNERS)' tclsh scripts/check_views_sdc.tcl
+
+views-check-models: views
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE_DIR=$(FLOW_BUILD) VIEWS_STAGE=$(VIEWS_STAGE) \
+	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_MODES='$(VIEW_MODES)' VIEWS_CORNERS='$(VIEW_CORNERS)' \
+	  VIEWS_THREADS=$(FLOW_CORES) tclsh scripts/check_views_models.tcl
+
+# Bad inputs, each of which its check must fail
+views-check-cases: views
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STAGE=$(VIEWS_STAGE) tests/cases/views_lef_bad.sh
+	FLOW_BUILD=$(FLOW_BUILD) tests/cases/views_sdc_bad.sh
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STAGE=$(VIEWS_STAGE) FLOW_CORES=$(FLOW_CORES) tests/cases/views_model_bad.sh
+
+# Pin order of the interface sheet, from the routed DEF
+pin-order: $(FLOW_BUILD)/$(VIEWS_STAGE).odb
+	@mkdir -p $(VIEWS_DIR)
+	tclsh scripts/pin_order.tcl $(FLOW_BUILD)/$(VIEWS_STAGE).def > $(VIEWS_DIR)/pin_order.rst.tmp
+	mv $(VIEWS_DIR)/pin_order.rst.tmp $(VIEWS_DIR)/pin_order.rst

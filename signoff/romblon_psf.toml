@@ -166,6 +166,24 @@ names  = ["paddr[0]", "paddr[1]"]
 reason = "Registers are whole 32-bit words at word-aligned addresses, so paddr[1:0] are ignored (Romblon-PSF Frame Builder Slice, section 4)."
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed text views equal the ones that make views has just built
+# from the signed-off database. Liberty figures may differ by 1% or 0.5 ps.
+[[rebuilt]]
+committed = "views/romblon_psf.lef"
+built     = "$build/views/romblon_psf.lef"
+
+[[rebuilt]]
+committed = "views/romblon_psf_*.lib"
+built     = "$build/views/romblon_psf_*.lib"
+
+[[rebuilt]]
+committed = "views/romblon_psf_*.sdc"
+built     = "$build/views/romblon_psf_*.sdc"
+
+# ============================================================================
 # Power and static IR drop
 # ============================================================================
 
