@@ -8,18 +8,25 @@ source [file join [file dirname [info script]] settings_eco.tcl]
 
 read_corner_libraries
 
-read_db $build_dir/6_final.odb
+# Each round runs in a session of its own, the first on the final database
+# and the next on the database and extraction of the one before. A second
+# incremental global route in one session fails on the nets that the first
+# round routed (RSZ-0074).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set start [expr {$round == 1 ? "6_final" : "7_eco"}]
+
+read_db $build_dir/$start.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # Parasitics of the routed block. ECO_SPEF_DIR can name sign-off's own
 # extraction instead (slow.spef and fast.spef there).
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+if {$round == 1 && [info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/slow.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/fast.spef
 } else {
-  read_spef -corner slow $build_dir/6_final.spef
-  read_spef -corner fast $build_dir/6_final.spef
+  read_spef -corner slow $build_dir/$start.spef
+  read_spef -corner fast $build_dir/$start.spef
 }
 
 set ::clock_tree_built 1
@@ -126,6 +133,65 @@ proc eco_clean {} {
   return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
+# The repair counts a routed net as having no wire (EST-0027), so a wide
+# net whose far loads see a slew over the limit passes it as met. Such a net
+# gets one buffer for each group of nearby loads instead (105 loads at
+# 0.33 ns behind one BUFx10 in the first pass on the fixed outline).
+proc split_slow_nets {} {
+  global block eco_split_loads eco_split_buffer
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set split 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $eco_split_loads} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $eco_split_loads))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set pins {}
+      foreach load $group {
+        set iterm [lindex $load 2]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+        -buffer_name eco_split -net_name eco_split_net
+    }
+    utl::info FLW 961 "[$net getName]: [llength $loads] loads split over $groups buffers"
+    incr split
+  }
+  return $split
+}
+
 # One round: repair on the parasitics read last, legalize the new and
 # resized cells, and route the nets that changed.
 proc eco_round {round} {
@@ -141,6 +207,7 @@ proc eco_round {round} {
   remove_fillers
   add_notch_wall_blockages
   global_route -start_incremental
+  split_slow_nets
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
   repair_hold $eco_hold_margin
@@ -224,16 +291,21 @@ report_slack "Before ECO"
 # The repair sees the routed parasitics of existing nets only. A net that it
 # buffers counts as having no wire until it is routed and extracted, so a
 # slew that it mends can still miss after routing (three pins at 0.35 ns in
-# run r05). A second round repairs on the extraction of the first.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  eco_round $round
-  save_and_extract
-  report_slack "After ECO round $round"
-  utl::info FLW 960 [format "Round %d: %d slew and %d capacitance violations" $round \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  if {[eco_clean] || $detail_route_last_pass < 0} {
-    break
+# run r05). The next round repairs on the extraction of this one.
+eco_round $round
+save_and_extract
+report_slack "After ECO round $round"
+utl::info FLW 960 [format "Round %d: %d slew and %d capacitance violations" $round \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {![eco_clean] && $round < $eco_rounds && $detail_route_last_pass >= 0} {
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/7_eco.tcl \
+                       > $build_dir/logs/7_eco_round$::env(ECO_ROUND).log 2>@1}]
+  if {$status} {
+    utl::error FLW 962 "ECO round $::env(ECO_ROUND) failed, see logs/7_eco_round$::env(ECO_ROUND).log"
   }
+  utl::info FLW 963 "ECO round $::env(ECO_ROUND) done, see logs/7_eco_round$::env(ECO_ROUND).log"
+  exit
 }
 
 # ============================================================================

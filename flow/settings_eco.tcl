@@ -9,3 +9,8 @@ set eco_hold_margin  10.0
 
 # Repair rounds, each routed and extracted before the next
 set eco_rounds  2
+
+# Nets over the slew limit with more loads than this get a buffer for each
+# group of nearby loads
+set eco_split_loads   24
+set eco_split_buffer  BUFx6f_ASAP7_75t_L
