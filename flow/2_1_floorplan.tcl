@@ -61,8 +61,15 @@ initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # The router sees the bounding box, so every routing layer is obstructed
-# over the notch to keep wires out of the encoder's area.
+# over the notch to keep wires out of the encoder's area. The obstruction
+# also covers the core margin along the notch walls, up to 50 nm from the
+# core edge, where the rails and straps end. Left open, that strip drew the
+# router's vertical wires, and their stubs ended against the notch (four M4
+# and M6 spacing markers at the neck's west wall after detailed routing).
+set notch_wall_gap 0.05
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+set notch_x0 [expr {$notch_x0 - $core_margin + $notch_wall_gap}]
+set notch_y0 [expr {$notch_y0 - $core_margin + $notch_wall_gap}]
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[[$db getTech] findLayer $max_routing_layer] getRoutingLevel]} {
     odb::dbObstruction_create $block $layer [dbu $notch_x0] [dbu $notch_y0] [dbu $notch_x1] [dbu $notch_y1]
