@@ -60,11 +60,20 @@ failing case, severity, fix and cover.
      - A stall decided in one cycle from the credit counter at the east edge
        reaches the SRAM read enable in the north-west over about 270 um.
      - risk, not shown failing
-     - The advance enable is computed a cycle ahead from registered state
-       and duplicated for each region. The SRAM read no longer depends on
-       it.
-     - trial placement run record (placed timing of the advance enable)
-     - met at placement, +304 ps (r02); enables not duplicated
+     - The five stage advance enables are computed a cycle ahead in
+       ``egress`` from registered state (stage valids, the registered
+       ``mb_credit``, the credit count and the window status) and held in
+       one 5-bit register. No path runs from ``mb_credit`` or the counter
+       to a clock gate or the SRAM in the same cycle. Each enable bit
+       drives its stage's clock gates, and ``advance[1]`` also reaches the
+       SRAM read enable through the window control. The register is not
+       duplicated for each region, because one whole cycle from it to the
+       farthest clock gate and SRAM is enough.
+     - setup at SS in FUNC_HI on the routed database (r05)
+     - met, worst setup slack through the register +218.5 ps
+       (``advance[1]`` to a gearbox clock gate), +284.9 ps to the SRAM
+       read enable (estimate, typical SRAM view), +375.3 ps into the
+       register (r05)
    * - E1
      - With the write pointer at 85 and the read pointer at 80,
        ``rst_otn_n`` alone cleared the write pointer. Seven Gray bits
@@ -225,10 +234,14 @@ failing case, severity, fix and cover.
        ``scan_clk``, where the crossings without a hold check become paths
        on one clock.
      - serious
-     - Open. The capture rule is written into section 13. A capture timing
-       view and a load, capture and unload simulation do not exist yet.
-     - none yet
-     - open
+     - CAPTURE is a sign-off mode with ``scan_clk`` on every root and
+       ``scan_en`` at 0. The flow's constraints time ``scan_clk`` on every
+       root with ``scan_en`` free, so capture paths are repaired with the
+       others. A load, capture and unload simulation runs on the routed
+       netlist (section 13).
+     - sign-off run (CAPTURE), scan capture simulation
+     - fixed: CAPTURE setup +6,868 ps and hold +5.4 ps at FF, 6,481 of
+       6,481 captured bits as expected (r07)
    * - S6
      - A switch requested with RUN at 0 skipped the credit wait. Written at
        the end of a core reset, it moved the clock while the matcher was
@@ -386,7 +399,96 @@ trial's instance powers. The findings are listed below.
      - The pin move has no failure branch. After 199 tries it still places
        the pin, 100 tracks away. Nothing triggers it in this layout.
      - minor
-     - The stage will stop when no free place is found. Not yet changed,
-       since the change reruns the whole flow.
+     - The grid stage stops (FLW-0403) when a pin has no free place within
+       100 tracks. On the fixed outline with the even pin spacing of r05 it
+       stopped on ``mb_data[113]`` on M6, so the branch was seen to act on
+       a real input. Pin slots (row P7) then left no pin to move.
      - floorplan stage
-     - open
+     - fixed, 0 pins moved (r07)
+
+Rows P7 on record the flow changes made after run r05 against its misses and
+costs. They change the scripts and settings of the floorplan, repair and
+clock tree stages, not the architecture, so they were not put to a separate
+review. Their hold buffer counts were taken on the r05 ECO database by
+following each hold buffer through buffers and inverters to the first logic
+input that it reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 15 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P7
+     - On the fixed outline the even pin spacing of r05 put east pins on
+       M6 inside the strap bands, and the move after the grid found no
+       place for ``mb_data[113]`` within 100 tracks (FLW-0403).
+     - serious
+     - Each pin takes the first track of its layer, at or after its even
+       position, that is clear of the straps by 0.100 um and two tracks
+       from the previous pin of that layer (section 10.4).
+     - floorplan stage (pins moved after the grid), floorplan check (pin
+       sides), sign-off routing and DRC
+     - 0 pins moved (r07), routing r07
+   * - P8
+     - After the r05 ECO, the repair buffer net ``net8473``, driven from a
+       buffer against the neck's west wall at (107.08, 80.73) um, left an
+       M2 wire 13 nm from the notch obstruction, one spacing marker. A
+       1.08 um keep-off of the ECO's new cells, tried together with a slew
+       margin, stopped the router on lost pin access (DRT-1231).
+     - serious
+     - Placement blockages keep every cell 1.08 um from the core edge
+       along both notch walls from the grid stage on, row by row clear of
+       the taps, so placement, clock tree, repair and ECO legalize against
+       them. They are taken out for fill only (section 10.1). With no cell
+       there, the router used the 0.27 um core margin beside the notch as a
+       channel and left four spacing markers against the obstruction (r06),
+       so the notch obstruction now reaches to 50 nm from the core edge.
+     - placement of the fixed outline, floorplan check (notch walls),
+       sign-off routing and DRC
+     - fixed, no cell within the keep-out and 0 router violations (r07)
+   * - P9
+     - r05 inserted 3,653 hold buffers, all ``BUFx2_ASAP7_75t_R`` (2,503
+       at the clock tree, 809 at global route, 341 in the ECO). By the
+       input they reach, 1,916 sit on the ingress register D inputs, 980
+       on SRAM write data, 50 on SRAM write data and scan SI together,
+       427 on scan SI and 280 on other logic. On the ingress ports the 0 ps
+       minimum input delay of the specification meets 5% OCV on the whole
+       clock latency, with no common-path credit across the port.
+     - minor
+     - The kit's ``HB*`` delay cells (RVT), barred from every other
+       repair, are freed for hold repair only, so one delay cell can take
+       the place of a chain of buffers.
+     - clock tree, global route and ECO logs, sign-off hold and placement
+     - 2,018 hold cells in r07 (ingress ports 870, SRAM inputs 423,
+       scan SI 439, other 286), against 3,653 buffers in r05 counted the
+       same way (1,918, 1,031, 433 and 271)
+   * - P10
+     - In FUNC_LO at SS the 9 ``clk_a`` sinks of the core clock
+       multiplexer's select branch arrived at 388.5 ps against
+       350 +/- 35 ps (r05). The clock tree balance could only add delay.
+       Legalizing spread the branch's chain of 14 delay buffers over
+       about 7 um, which put it at 388.8 ps already at the clock tree
+       stage.
+     - serious
+     - The balance also removes delay buffers, a whole buffer step at a
+       time, from a group that is at least one step over the 350 ps
+       target, so it never undershoots.
+     - insertion delay and skew measurement, sign-off clocks
+     - 361.8 ps (r07)
+   * - P11
+     - Three pins stayed over the 320 ps slew limit at SS after the r05
+       ECO (worst 350 ps). The P4 word's long nets across the neck were
+       under 350 ps on the global route and reached up to 457 ps once
+       routed, and the ECO's single repair round did not clear them all.
+     - serious
+     - The repair at global route keeps 25% slew and 10% capacitance
+       margin. The ECO splits a wide net whose loads miss the slew limit on
+       the routed parasitics into groups with a buffer each, and runs up to
+       two repair rounds, each in a session of its own.
+     - sign-off electrical
+     - fixed, no slew miss (r06 and r07)

@@ -11,13 +11,15 @@ Romblon-PSF Integration Notes
 
 Romblon-PSF is one of the four frame builder slices of the 1.6 Tb/s
 probabilistic-shaping DSP. It is one flat hard block, ``romblon_psf``, in
-ASAP7, designed for 1.0 GHz at SS (0.63 V, 100 C). It sits between the OTN
-framer on its west edge and the matcher bank at the east edge of its south
-leg, with APB, clocks, resets and test on its south edge.
+ASAP7, designed for 1.0 GHz at SS (0.63 V, 100 C). Its outline is an L in a
+211.68 x 105.84 um bounding box. It sits between the OTN framer on its west
+edge and the matcher bank at the east edge of its south leg, with APB,
+clocks, resets and test on its south edge.
 
 The ports, registers, pin order, clock latencies and protocols are given in
 the Romblon-PSF Interface Sheet. Section numbers cited below are those of the
-block specification, Romblon-PSF Frame Builder Slice.
+block specification, Romblon-PSF Frame Builder Slice, unless another document
+is named.
 
 The block is not signed off yet. Its sign-off status is in the README.
 
@@ -31,20 +33,35 @@ listed below.
 View          Content
 ============  ===============================================================
 GDS           final layout of the block
-LEF           abstract with the 216 x 108 um bounding box, the pins, and
-              obstructions on M1 to M7 over the L only, so the notch stays
-              free
-Liberty       timing model for each mode (FUNC_HI, FUNC_LO, SHIFT) at the
-              slow and fast corners (SS and FF)
-Netlist       final Verilog netlist, with scan chains
+LEF           abstract with the 211.68 x 105.84 um bounding box, the pins,
+              and obstructions on M1 to M7 over the L only, so the notch
+              stays free
+Liberty       timing model for each mode (FUNC_HI, FUNC_LO, SHIFT, CAPTURE)
+              at the slow and fast corners (SS and FF)
+Netlist       final Verilog netlist with scan chains, without tap, fill and
+              decap cells
 SPEF          extracted parasitics of the routed block, for flat timing of the
-              chip
-SDC           constraints for each mode (FUNC_HI, FUNC_LO, SHIFT)
+              chip (one extraction serves both corners)
+SDC           constraints for each mode and corner, with every port delay
+              counted from the clock port
 ============  ===============================================================
 
-The SRAMs have a typical timing view only, so every figure of the Liberty
-models and of the block's timing that passes through an SRAM is an estimate.
-Scan capture has no timing view and no model yet (section 13).
+The port budgets of the block count from a register near the mean clock
+arrival. The SDC views give each port delay as the budget plus that
+register's arrival at the corner (late for ``-max``, early for ``-min``), so
+they need no pin of the layout. The arrivals used are listed at the head of
+each file.
+
+A timing model holds one clock-to-output arc for each output, the latest,
+so hold at the block's outputs reads better from the model than from flat
+timing of the routed block, by up to 28.7 ps at SS and 14.1 ps at FF (r07
+database, own model check). The chip must keep that margin at the
+receivers of the block's outputs, or time them flat with the netlist and
+SPEF. Setup and input hold of the models agree with flat timing within
+2.5 ps. The kit's flop and clock gate views must be read with the
+condition on the clock gate's falling GCLK arc removed, as sign-off reads
+them, because the modes hold some gates open by case analysis, and stock
+OpenSTA then passes no clock through them.
 
 3 Clocks
 ========
@@ -52,10 +69,18 @@ Scan capture has no timing view and no model yet (section 13).
 Each clock port has an insertion delay target of 350 ps at SS, measured as the
 mean arrival at the block's sinks, with a tolerance of 35 ps. For ``clk_a``
 and ``clk_b`` the delay runs through the block's clock multiplexer. The
-port budgets of the block count from that mean arrival, so the chip balances
-the framer's ``clk_otn`` sinks and the matcher's ``clk_a`` and ``clk_b``
-sinks to arrive together with the block's. The Liberty models carry the
-measured latencies.
+measured delays of the signed-off run are given for each mode and corner in
+the Romblon-PSF Interface Sheet.
+
+The port budgets count from the block's mean arrival, so the chip must
+balance the far ends of each interface against it. The chip's clock
+arrival at the framer's ``clk_otn`` flops must equal its arrival at the
+block's ``clk_otn`` port plus the block's insertion delay, and the same holds
+for the matcher's flops on ``clk_a`` and ``clk_b``. Any difference adds to or
+takes from the port budget one for one. The minimum external delay is 0 on
+every port, so a neighbour whose clock arrives earlier than the block's mean
+arrival must cover that difference with its own output hold time. The scan
+ports are timed against ``scan_clk`` in the same way, with 2.0 ns each side.
 
 ``clk_a`` and ``clk_b`` must both run whenever a rate switch can happen. The
 clock that CTRL.RATE_SEL names must run while ``rst_core_n`` is low, and
@@ -65,49 +90,81 @@ logic behind each reset synchronizer has a synchronous reset.
 4 Floorplan and Power
 =====================
 
-4.1 Notch
----------
+4.1 Notch and keep-outs
+-----------------------
 
-The north-east quarter of the bounding box (x from 108 to 216 um, y from 54
-to 108 um) is the notch for the slice's FEC encoder. The block has no row,
-cell, pin, strap or wire in it, and no pin on its two edges or on the north
-edge. The block routes signals on M1 to M7 only.
+The north-east quarter of the bounding box (x from 105.84 to 211.68 um, y
+from 52.92 to 105.84 um) is the notch for the slice's FEC encoder. The block
+has no row, cell, pin, strap or wire in it, and no pin on its two edges or on
+the north edge. The block routes signals on M1 to M7 only.
+
+The chip must respect the following keep-outs.
+
+* No chip shape on M1 to M7 over the L. The LEF obstructs those layers over
+  the whole L, and the chip's own routing crosses the block on M8 and above.
+* The encoder's cells and wires in the notch keep the spacing of each layer
+  from the notch walls, as they would from any obstruction of the LEF.
+  Inside the L, the block's wires come as close to the walls as the
+  spacing of their layer allows.
+* Pins are met only at the west edge, at the east edge of the south leg and
+  at the south edge, on the layers that the interface sheet gives.
+* The M8 straps that feed the block must cross its M7 straps at the heights
+  assumed below.
 
 4.2 Supply feed
 ---------------
 
-The block's supply pins are its M7 straps, which run north to south. The DSP
-feeds them from its horizontal M8 straps, with vias at every crossing.
+The block's supply pins are its M7 straps, which run north to south every
+8.1 um, with VDD and VSS in pairs. The DSP feeds them from its horizontal M8
+straps, with vias at every crossing.
 
 The M8 pitch is an assumption of the block's sign-off, since the DSP grid is
 not fixed yet. It is taken as 25 um for each rail, with VDD straps at 12.5,
 37.5, 62.5 and 87.5 um and VSS straps at 25, 50, 75 and 100 um above the
 block's south edge. The crossings at those heights are the supply sources
-(``power.sources``) of the block's static IR drop check. A sparser M8 grid,
-or one that misses some of the block's M7 straps, makes the block's figure
-invalid, and the check must then be run again with the real crossings.
+(``power.sources``) of the block's static IR drop check. On the fixed outline
+they are 78 feed points per rail, listed below. A sparser M8 grid, or one
+that misses some of the block's M7 straps, makes the block's figure invalid,
+and the check must then be run again with the real crossings.
 
-The M7 straps lie every 8.1 um, with VDD and VSS in pairs. The block's static
-drop from the M8 crossings to its cells is taken at the power of the
-sustained FUNC_HI workload of the testbench at the typical corner (0.7 V),
-with the SRAMs' Liberty power and 1.5 mW more for each SRAM. The 3% of each
-rail is shared between the block and the chip grid above it, since the two
-drops add. The block's share is 2.2%, and the chip grid down to the M8
-crossings keeps 0.8% (5.6 mV).
+==========  ==================  ===================  ===========
+Rail        M8 height           M7 straps crossed    Feed points
+==========  ==================  ===================  ===========
+VDD         12.5 and 37.5 um    26 each, full width  52
+VDD         62.5 and 87.5 um    13 each, west half   26
+VSS         25 and 50 um        26 each, full width  52
+VSS         75 and 100 um       13 each, west half   26
+==========  ==================  ===================  ===========
+
+The block's static drop from the M8 crossings to its cells is taken at the
+power of the sustained FUNC_HI workload of the testbench at the typical
+corner (0.7 V). The 3% of each rail is shared between the block and the chip
+grid above it, since the two drops add. The block's share is 2.2%, and the
+chip grid down to the M8 crossings keeps 0.8% (5.6 mV). This split stands
+until the chip agrees it (Romblon-PSF Design Review, row P3).
+
+Sign-off counts each SRAM at its own Liberty power plus 1.5 mW. That is more
+than the 1.5 mW per SRAM that the budget assumes, so a static drop that
+passes at the sign-off power also passes at the assumed one.
 
 The drops measured at sign-off, and on the same grid with another M8 phase,
 are given below.
 
-==================================  ===========  ===========  ===============
-Feed                                VDD          VSS          Run
-==================================  ===========  ===========  ===============
-VDD at 12.5 + 25k um, VSS at 25k    1.72%        1.95%        r05, sign-off
-Either rail at 7.7 + 25k um         2.11%        2.13%        r05 review, P2
-==================================  ===========  ===========  ===============
+==================================  ===============  ===============  =====================
+Feed                                VDD              VSS              Run
+==================================  ===============  ===============  =====================
+VDD at 12.5 + 25k um, VSS at 25k    1.72%            1.95%            r05 (216 x 108 um),
+                                                                      sign-off
+Either rail at 7.7 + 25k um         2.11%            2.13%            r05 review, P2
+                                                                      (216 x 108 um)
+VDD at 12.5 + 25k um, VSS at 25k    1.57%     1.89%     r07,
+                                                                      sign-off
+==================================  ===============  ===============  =====================
 
 The second row takes each rail alone at the worst phase found, which leaves
 the north edge 25 um from its last crossing. It was computed on the trial
-route's instance powers with the 8.1 um grid, not by sign-off.
+route's instance powers with the 8.1 um grid, not by sign-off, and it has not
+been repeated on the fixed outline.
 
 5 Framer, Matcher and Software
 ==============================
@@ -126,9 +183,10 @@ Matcher     Resets its credit state with ``rst_core_n``, then grants
             after the release. Returns one credit per word taken in (section
             5.3).
 Matcher     Moves its egress clock to the one that ``mb_rate_sel`` names, then
-            sets ``mb_rate_ack`` to the same value, and sends no credit in
-            between (section 6.2). ``mb_rate_sel`` changes on the new clock,
-            so the matcher takes it as an asynchronous input.
+            sets ``mb_rate_ack`` to the same value within 64 cycles of its new
+            clock, and sends no credit in between (section 6.2).
+            ``mb_rate_sel`` changes on the new clock, so the matcher takes it
+            as an asynchronous input.
 Matcher     Holds an input buffer sized for a credit loop of 11 core cycles
             (section 5.4).
 Software    Leaves at least 1 ms between rate switches, and keeps BUF_START
@@ -152,3 +210,84 @@ releasing them are given below.
   release of ``presetn``.
 * A reset of one domain alone leaves the other domains running, with the
   effects given in section 7.
+* A reset pulse must last at least four cycles of the slowest clock of
+  every domain that it reaches.
+
+7 Test
+======
+
+``test_mode`` is static. It may change only while ``rst_core_n`` is low. A
+scan load can leave both enables of the core clock multiplexer set, so the
+core clock can carry one irregular pulse when ``test_mode`` falls, and the
+core reset keeps that pulse from reaching any state. While ``test_mode`` is 1
+the outputs of the reset synchronizers are held inactive, so the reset ports
+do not disturb a pattern.
+
+A scan pattern runs with ``test_mode`` at 1 throughout and with only
+``scan_clk`` toggling. The functional clock ports are held low, and the
+functional gate of every clock root stays closed. The steps are given below.
+
+====  ===========  =======================================================
+Step  ``scan_en``  Action
+====  ===========  =======================================================
+1     1            Load: one ``scan_clk`` cycle per bit of the longest
+                   chain, at 100 MHz at most.
+2     0            Capture: ``scan_en`` falls, the functional inputs are
+                   applied, and one ``scan_clk`` pulse reaches every
+                   root.
+3     1            Unload: ``scan_en`` rises and the chains shift out.
+                   The next load can run in the same shift.
+====  ===========  =======================================================
+
+Every input (``scan_in``, ``scan_en`` and, in capture, the functional
+inputs) may change from 0 to 2.0 ns after a ``scan_clk`` edge, counted from
+the block's mean arrival. Every output (``scan_out`` and, after the capture
+pulse, the functional outputs) is valid 2.0 ns before the next edge and holds
+until that edge. The capture is timed in the CAPTURE mode of the hand-off
+views. The
+``scan_en`` transitions themselves are timed by the flow's constraints at
+2.0 ns against ``scan_clk``, and by none of the sign-off modes, which hold
+``scan_en`` constant.
+
+8 Size
+======
+
+The locked ``cells`` limit of 96,000 is a planned ceiling for the sign-off
+size check, which allows 1.5 times it, 144,000 cells, in synthesis. The size
+target is the specification's estimate of about 48,000 placed cells. The
+counts are given below beside that estimate.
+
+=========================================  ==============  ====================
+Figure                                     Cells           Run
+=========================================  ==============  ====================
+Specification's estimate, placed           about 48,000
+Locked ceiling (size check: 1.5 times it)  96,000
+Synthesized scan netlist                   44,317          r05
+Placed, before the clock tree              44,196          r07
+Placed, sign-off                           49,979          r05 (216 x 108 um)
+Placed, sign-off                           48,437          r07
+=========================================  ==============  ====================
+
+9 Estimates
+===========
+
+The kit's SRAM (``fakeregfile_128x64``) has a typical timing view only, and
+its power model carries far more internal power than the budget assumes.
+Every figure that rests on it is an estimate. These figures are listed below.
+
+==========================================  ===================================
+Figure                                      Why it is an estimate
+==========================================  ===================================
+Setup and hold of every path into or out    SRAM delays from the typical view,
+of an SRAM, in every mode and corner        with a 10% derate
+Liberty arcs of the hand-off views that     same view
+pass through an SRAM
+SRAM input hold of 50 ps, met by delay      typical view only
+cells on the SRAM inputs
+Insertion delay and skew at the SRAM        clock pin load from the typical
+clock pins                                  view
+Block power and the SRAM share of it        SRAM power model, plus 1.5 mW per
+                                            SRAM at sign-off
+Static IR drop on both rails                taken at that power, so
+                                            pessimistic
+==========================================  ===================================

@@ -14,8 +14,9 @@ transmitter. It takes 512-bit client columns from the OTN framer on
 ``clk_otn`` at its west edge, and sends 512-bit superframe words to the
 matcher bank at the east edge of its south leg, on the core clock and under
 credit flow control. It is configured over APB on ``pclk``. The outline is an
-L in a 216 x 108 um bounding box, whose north-east quarter (x from 108 to
-216 um, y from 54 to 108 um) is left free for the slice's FEC encoder.
+L in a 211.68 x 105.84 um bounding box, whose north-east quarter (x from
+105.84 to 211.68 um, y from 52.92 to 105.84 um) is left free for the slice's
+FEC encoder.
 
 Section numbers cited below are those of the block specification,
 Romblon-PSF Frame Builder Slice.
@@ -67,31 +68,31 @@ scan_out       out  16     south   scan_clk  2.0 ns                          sca
 =============  ===  =====  ======  ========  ==============================  =====================================
 
 The minimum external delay is 0 on every port. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF. The scan ports are timed in
-SHIFT only.
+``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF. The scan ports are timed
+against ``scan_clk`` in SHIFT and CAPTURE (section 10.3).
 
 2.2 Pin order
 -------------
 
 The pins of each edge are placed in the order given below. The abstract
-(LEF) holds their exact positions. No pin lies on the north edge or on the
-two edges of the notch.
+(LEF) and the pin table of section 10.1 hold their exact positions. No pin
+lies on the north edge or on the two edges of the notch.
 
 =====================  =====  ========  ==================================================
 Edge                   Pins   Layers    Order
 =====================  =====  ========  ==================================================
-West, 108 um           521    M4, M6    south to north: ``otn_valid``, ``otn_tag[0]`` to
+West, 105.84 um        521    M4, M6    south to north: ``otn_valid``, ``otn_tag[0]`` to
                                         ``otn_tag[7]``, then the ``otn_data`` bits in the
                                         order of the SRAM write-data pins that they
                                         reach, from the south up
 East of the south      580    M4, M6    south to north: for each byte j, ``mb_data[8j]``
-leg, 54 um                              to ``mb_data[8j+7]`` and ``mb_start[j]``, with
+leg, 52.92 um                           to ``mb_data[8j+7]`` and ``mb_start[j]``, with
                                         ``mb_valid``, ``mb_credit``, ``mb_rate_sel`` and
                                         ``mb_rate_ack`` between bytes 31 and 32
-South, 216 um          124    M5, M7    west to east: ``scan_in[i]`` and ``scan_out[i]``
+South, 211.68 um       124    M5, M7    west to east: ``scan_in[i]`` and ``scan_out[i]``
                                         for i from 0 to 15, ``test_mode``, ``scan_en``,
                                         then the clocks and resets on a 1 um step around
-                                        x = 100 um (``rst_otn_n``, ``clk_otn``,
+                                        x = 97.84 um (``rst_otn_n``, ``clk_otn``,
                                         ``scan_clk``, ``clk_a``, ``clk_b``,
                                         ``rst_core_n``, ``pclk``, ``presetn``), then
                                         ``psel``, ``penable``, ``pwrite``, ``pready``,
@@ -100,10 +101,13 @@ South, 216 um          124    M5, M7    west to east: ``scan_in[i]`` and ``scan_
                                         ``prdata``
 =====================  =====  ========  ==================================================
 
-Layers alternate along each edge, starting with the first one named. A pin on
-M5, M6 or M7 that would lie within 0.1 um of a supply strap is moved along its
-edge to the nearest free track, up to about 1 um, so neighbouring pins of the
-south edge can swap places. The LEF gives the final order.
+Layers alternate from pin to pin within each group, starting with the first
+one named. Each pin lies on the first track of its layer, at or after its
+evenly spaced position, that is two tracks from the previous pin of that
+layer and 0.100 um clear of the supply straps of that layer. The order is
+therefore exact within each layer. Next to a strap a pin can move up to
+about 1.5 um and pass pins of the other layer, so the order across the two
+layers is the one in the pin table.
 
 3 Clocks
 ========
@@ -120,15 +124,15 @@ clk_a       1.000 ns   30.0 ps              port, through the mux  FUNC_HI, FUNC
 clk_b       1.280 ns   38.4 ps              port, through the mux  FUNC_HI, FUNC_LO
 clk_otn     1.111 ns   33.3 ps              port                   FUNC_HI, FUNC_LO
 pclk        5.000 ns   150 ps               port                   FUNC_HI, FUNC_LO
-scan_clk    10.000 ns  300 ps               port                   SHIFT
+scan_clk    10.000 ns  300 ps               port                   SHIFT, CAPTURE
 ==========  =========  ===================  =====================  ===================
 
 Hold uncertainty is 10 ps for every clock, and each clock is taken to have a
 50% duty cycle. ``clk_a`` and ``clk_b`` are exclusive behind the multiplexer,
 and both must run while a rate switch is in progress, because the multiplexer
-closes the old side on the old clock and opens the new side on the new one. The clock that CTRL.RATE_SEL names must
-run during a core reset. ``clk_otn`` and ``pclk`` are asynchronous to the
-core and to each other.
+closes the old side on the old clock and opens the new side on the new one.
+The clock that CTRL.RATE_SEL names must run during a core reset. ``clk_otn``
+and ``pclk`` are asynchronous to the core and to each other.
 
 The modes are set by ``test_mode`` and ``scan_en``, as given below.
 
@@ -138,10 +142,11 @@ Mode        test_mode  scan_en  Clocks
 FUNC_HI     0          0        core on ``clk_a``, ``clk_otn``, ``pclk``
 FUNC_LO     0          0        core on ``clk_b``, ``clk_otn``, ``pclk``
 SHIFT       1          1        ``scan_clk`` on every domain
+CAPTURE     1          0        ``scan_clk`` on every domain
 ==========  =========  =======  =========================================
 
-Scan capture is ``test_mode`` = 1 and ``scan_en`` = 0 with ``scan_clk`` on
-every domain. It has no timing view yet (section 13).
+The measured insertion delays are given in section 10.2, and the scan
+protocol in section 10.4.
 
 4 APB
 =====
@@ -398,3 +403,109 @@ cycle
 Buffer word written and read near one      the core reads a word only once its write pointer has
 time                                       passed the synchronizer, so it reads whole words
 =========================================  ======================================================
+
+10 Top-Level Data
+=================
+
+This section is the one-page sheet for the DSP top level. Every table names
+the run that it comes from, and the rules of sections 2 to 8 still apply.
+
+10.1 Pin table
+--------------
+
+Every pin is listed in order along its edge, with its layer and the
+coordinates of its centre, in the Romblon-PSF Pin Order. That table is
+generated by ``make pin-order`` from the routed DEF of run r07 and follows
+the order of section 2.2.
+
+10.2 Clock insertion delay
+--------------------------
+
+The mean arrival at the block's sinks from each clock port is given below
+for every mode and corner, from the signed-off run (r07). In
+each functional mode the clock that is not selected reaches only its own
+select branch in the core clock multiplexer. The target is 350 +/- 35 ps at
+SS, and the skew over all sinks of a mode is at most 80 ps.
+
+========  ========  =============================  ======================  ======================
+Mode      Clock     Sinks                          SS (ps)                 FF (ps)
+========  ========  =============================  ======================  ======================
+FUNC_HI   clk_a     core                           343.7       209.3
+FUNC_HI   clk_b     select branch                  369.5       206.7
+FUNC_HI   clk_otn   ingress, buffer write side     339.9     203.2
+FUNC_HI   pclk      APB registers                  354.6    201.9
+FUNC_LO   clk_b     core                           342.6       209.0
+FUNC_LO   clk_a     select branch                  361.8       203.3
+FUNC_LO   clk_otn   ingress, buffer write side     339.9     203.2
+FUNC_LO   pclk      APB registers                  354.6    201.9
+SHIFT     scan_clk  all sinks of all trees         347.3      210.9
+CAPTURE   scan_clk  all sinks of all trees         347.3    210.9
+========  ========  =============================  ======================  ======================
+
+10.3 Port budgets
+-----------------
+
+The external delays of each port group are given below by mode, as maximum
+and minimum in ns, from the mode constraints. The delays of FUNC_HI, FUNC_LO
+and SHIFT are the specification's locked limits, while the bounds, the held
+values and the CAPTURE delays come from the constraints alone. Each delay
+counts from the mean arrival of the clock named at the block's registers.
+"Bound" is a maximum delay from or to the port without clock latency and
+without a hold check, for pins that carry nothing in that mode. Inputs are
+driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF in every mode.
+
+===========================  ==================  ==================  ==================  ==================
+Ports                        FUNC_HI             FUNC_LO             SHIFT               CAPTURE
+===========================  ==================  ==================  ==================  ==================
+``otn_*`` in                 0.500 / 0,          0.500 / 0,          bound 2.0           2.0 / 0,
+                             ``clk_otn``         ``clk_otn``                             ``scan_clk``
+``mb_credit``,               0.450 / 0,          0.576 / 0,          bound 2.0           2.0 / 0,
+``mb_rate_ack`` in           ``clk_a``           ``clk_b``                               ``scan_clk``
+``mb_valid``, ``mb_data``,   0.400 / 0,          0.512 / 0,          bound 2.0           2.0 / 0,
+``mb_start``,                ``clk_a``           ``clk_b``                               ``scan_clk``
+``mb_rate_sel`` out
+APB in and out, ``irq``      2.0 / 0, ``pclk``   2.0 / 0, ``pclk``   bound 2.0           2.0 / 0,
+                                                                                         ``scan_clk``
+``scan_in`` in,              bound 2.0           bound 2.0           2.0 / 0,            2.0 / 0,
+``scan_out`` out                                                     ``scan_clk``        ``scan_clk``
+``scan_en``                  held 0              held 0              held 1              held 0
+``test_mode``                held 0              held 0              held 1              held 1
+Resets                       bound 1.0           bound 1.0           bound 1.0           bound 1.0
+===========================  ==================  ==================  ==================  ==================
+
+10.4 Reset, test and scan pins
+------------------------------
+
+The rules for the reset, test and scan pins are given below.
+
+=================================  ===================================================================
+Pins                               Rule
+=================================  ===================================================================
+``rst_core_n``, ``rst_otn_n``,     Asynchronous, active low. Released through a synchronizer in each
+``presetn``                        domain that they reach. A pulse lasts at least four cycles of the
+                                   slowest clock of those domains, and those clocks run while it is
+                                   low. The synchronizers' outputs are held inactive while
+                                   ``test_mode`` is 1.
+``test_mode``                      Static: 0 in FUNC_HI and FUNC_LO, 1 in SHIFT and CAPTURE. Changes
+                                   only while ``rst_core_n`` is low.
+``scan_en``                        1 to shift and 0 to capture. Changes from 0 to 2.0 ns after a
+                                   ``scan_clk`` edge. Its transitions are timed by the flow's
+                                   constraints, not by a sign-off mode.
+``scan_clk``                       100 MHz at most, the only clock that toggles in SHIFT and
+                                   CAPTURE. Held low in FUNC_HI and FUNC_LO, as ``clk_a``,
+                                   ``clk_b``, ``clk_otn`` and ``pclk`` are in SHIFT and CAPTURE.
+``scan_in[i]``, ``scan_out[i]``    Chain i, for i from 0 to 15. One capture is one ``scan_clk``
+                                   pulse with ``scan_en`` at 0 between a load and an unload, and
+                                   the unload of one pattern can be the load of the next.
+=================================  ===================================================================
+
+The chain lengths are given below. Chains are stitched after placement, so
+they can change from run to run.
+
+========================  ======================  ======================
+Figure                    r05 (216 x 108 um)      r07
+========================  ======================  ======================
+Scan flops in all chains  6,481                   6,481
+Longest chain             503                     503
+Shortest chain            7                       7
+========================  ======================  ======================

@@ -480,7 +480,8 @@ clk_otn     1,111 ps    33.3 ps      FUNC_HI,    ingress and buffer write side
                                      FUNC_LO
 pclk        5,000 ps    150 ps       FUNC_HI,    APB registers
                                      FUNC_LO
-scan_clk    10,000 ps   300 ps       SHIFT       every root
+scan_clk    10,000 ps   300 ps       SHIFT,      every root
+                                     CAPTURE
 ==========  ==========  ===========  ==========  ====================================
 
 9.2 Clock roots
@@ -528,8 +529,8 @@ the core takes effect.
 9.4 Modes
 ---------
 
-FUNC_HI, FUNC_LO and SHIFT are timed on one netlist and one routed database.
-Their clocks and case analysis are given below.
+FUNC_HI, FUNC_LO, SHIFT and CAPTURE are timed on one netlist and one routed
+database. Their clocks and case analysis are given below.
 
 ==========  ======================================  =========  =======  ==============
 Mode        Clocks                                  test_mode  scan_en  Core root
@@ -537,6 +538,7 @@ Mode        Clocks                                  test_mode  scan_en  Core roo
 FUNC_HI     clk_a (core), clk_b, clk_otn, pclk      0          0        clk_a gate on
 FUNC_LO     clk_b (core), clk_a, clk_otn, pclk      0          0        clk_b gate on
 SHIFT       scan_clk on every root                  1          1        scan_clk gate
+CAPTURE     scan_clk on every root                  1          0        scan_clk gate
 ==========  ======================================  =========  =======  ==============
 
 In each functional mode the unselected core clock still drives its own
@@ -595,16 +597,22 @@ changes its clock while the acknowledge is pending.
 10.1 Outline
 ------------
 
-The outline is an L in a 216 x 108 um bounding box. The north-east quarter
-(x from 108 to 216 um, y from 54 to 108 um) is the notch that holds the
-slice's FEC encoder, and the block puts no row, cell, pin, strap or wire in
-it. The L is made of the west half (108 x 108 um) and the south leg
-(108 x 54 um), which join at a 54 um neck at x = 108 um.
+The outline is an L in a 211.68 x 105.84 um bounding box. The north-east
+quarter (x from 105.84 to 211.68 um, y from 52.92 to 105.84 um) is the notch
+that holds the slice's FEC encoder, and the block puts no row, cell, pin,
+strap or wire in it. The L is made of the west half (105.84 x 105.84 um) and
+the south leg (105.84 x 52.92 um), which join at a 52.92 um neck at
+x = 105.84 um.
 
 Utilization is the standard-cell and SRAM area of the scan netlist over the
-L area. The first outline comes from the area estimate of section 12.5. It is
-recomputed from the synthesized area and is fixed at RTL freeze. All rows are
-filled.
+L core area. The outline was derived from the frozen scan netlist at RTL
+freeze (section 12.5) and is fixed. The specification's limit on the area of
+the bounding box is 22,405 um2. All rows are filled.
+
+No cell is placed within 1.08 um of the core edge along either notch wall.
+A cell against a wall brings its wiring to within about 13 nm of the notch
+obstruction, where the router left an M2 spacing marker in run r05. The
+keep-out is held by placement blockages along both walls.
 
 10.2 Regions
 ------------
@@ -628,11 +636,24 @@ Egress strip and credit logic      east edge of the south leg
 rate_match, core_control,          south leg, west of the egress strip
 apb_regs
 Clock pins, clock roots, reset     south edge at the inner corner, near
-synchronizers                      x = 100 um
+synchronizers                      x = 98 um
 =================================  ==============================================
 
 Control logic can move between the two regions if the west half is
-congested. The density of each region is measured at placement.
+congested. The density of a region is the area of the standard cells (tap
+cells left out) and SRAMs whose centre lies in it, over the region's share
+of the die area. The densities measured after placement are given below.
+
+=============  ============  =================================  =================================
+Region         Area          Density, 216 x 108 um (run r05)    Density, fixed outline
+                                                                (r07)
+=============  ============  =================================  =================================
+West half      11,202 um2    59.8% (of 11,664 um2)              62.3%
+South leg      5,601 um2     17.3% (of 5,832 um2)               18.0%
+=============  ============  =================================  =================================
+
+The r05 figures were taken on the 216 x 108 um outline, so they are shown
+against that outline's region areas.
 
 10.3 Neck
 ---------
@@ -651,14 +672,32 @@ on the west and east edges and on the vertical layers on the south edge. The
 east edge places its pins on M4 and M6 alternately, because one layer does
 not have enough slots (section 12.7).
 
-=======================  ========  =====  ========  ============================================
-Edge                     Length    Pins   Layers    Ports
-=======================  ========  =====  ========  ============================================
-West                     108 um    521    M4, M6    ``otn_*``
-East of the south leg    54 um     580    M4, M6    ``mb_*``
-South                    216 um    124    M5, M7    APB, ``irq``, clocks, resets, test and scan
-North, notch edges                 none
-=======================  ========  =====  ========  ============================================
+=======================  =========  =====  ========  ============================================
+Edge                     Length     Pins   Layers    Ports
+=======================  =========  =====  ========  ============================================
+West                     105.84 um  521    M4, M6    ``otn_*``
+East of the south leg    52.92 um   580    M4, M6    ``mb_*``
+South                    211.68 um  124    M5, M7    APB, ``irq``, clocks, resets, test and scan
+North, notch edges                  none
+=======================  =========  =====  ========  ============================================
+
+The pins of a group are spread evenly along their edge, and the layers
+alternate from pin to pin. Each pin then takes the first track of its layer,
+at or after its even position, that is at least two tracks from the previous
+pin of that layer and clear of the straps of that layer by 0.100 um. The
+strap bands that this leaves out are given below for each strap pair.
+
+=====  ============  ==================================
+Layer  Band width    Edges crossed by the straps
+=====  ============  ==================================
+M5     0.536 um      south
+M6     0.904 um      west, east
+M7     1.512 um      south
+=====  ============  ==================================
+
+The order of the pins is kept within each layer. Next to a strap band a pin
+can move up to about 1.5 um, past pins of the other layer. A group that runs
+past the end of its edge range stops the floorplan stage with an error.
 
 10.5 Macros
 -----------
@@ -666,10 +705,13 @@ North, notch edges                 none
 The eight SRAMs stand in three columns flush with the north edge, SRAMs 5, 2
 and 0 in the west column, 6, 3 and 1 in the middle and 7 and 4 in the east
 column, listed from the north. Every macro is placed in MY, so its pins face
-east into a 4.32 um channel, and the macros of a column abut. SRAM i holds
-bits 64i to 64i+63, so the word's bits run south to north through the array,
-and the window and the shifters east of it keep that order along y. The
-rotator stages then run on the vertical layers, which have the spare tracks.
+east into a 4.32 um channel, and the macros of a column abut. A column of
+three macros is 100.8 um tall and leaves 5.04 um of the 105.84 um height at
+the south edge, where rows of standard cells run under the array. SRAM i
+holds bits 64i to 64i+63, so the word's bits run south to north through the
+array, and the window and the shifters east of it keep that order along y.
+The rotator stages then run on the vertical layers, which have the spare
+tracks.
 
 Write data reaches a column over the macros west of its channel on M6, and
 read data leaves over the columns east of it. Each column is crossed by the
@@ -690,9 +732,9 @@ No strap enters the notch.
 
 The DSP feeds the block from its M8 straps where they cross the block's M7
 straps. Sign-off takes those crossings as the supply sources of each rail on a
-25 um pitch. This is an assumption about the chip grid and is stated in the
-integration notes. The strap pitch is sized for the static IR drop budget of
-section 12.8.
+25 um pitch, which gives 78 feed points per rail on the fixed outline. This is
+an assumption about the chip grid and is stated in the integration notes. The
+strap pitch is sized for the static IR drop budget of section 12.8.
 
 The straps are given in the table below. Each strap is a VDD and VSS pair.
 
@@ -704,10 +746,13 @@ M6     horizontal  0.288       5.4 um    0.513 um
 M7     vertical    0.544       8.1 um    2.0 um
 =====  ==========  ==========  ========  ==========
 
-The straps end one row inside the die edge, about 20 nm from the edge pins.
-A pin on a strap layer that would lie within 0.1 um of a strap is moved
-along its edge, track by track, to the nearest free place once the grid is
-built.
+The straps end one row inside the die edge, about 20 nm from the edge pins,
+so a pin must not lie under a strap of its layer. The pin slots of section
+10.4 already leave the straps out. Once the grid is built, any pin that still
+lies within 0.100 um of a strap is moved along its edge, one track at a time,
+to the nearest place clear of the straps and of the other pins of its layer.
+If no such place lies within 100 tracks, the stage stops with an error. On
+the fixed outline no pin had to move (floorplan stage of r07).
 
 11 Clock Tree
 =============
@@ -719,8 +764,8 @@ Each clock port, ``scan_clk`` included, has an insertion delay target of
 350 ps at SS, with a tolerance of 35 ps. Insertion delay is the mean arrival
 at the sinks, and for ``clk_a`` and ``clk_b`` it is measured through the
 multiplexer. Skew is at most 80 ps in every mode and at every corner, over all
-sinks of that mode's clocks, flops and SRAM clock pins alike. In SHIFT that
-covers all scan flops of all trees, on ``scan_clk``.
+sinks of that mode's clocks, flops and SRAM clock pins alike. In SHIFT and
+CAPTURE that covers all scan flops of all trees, on ``scan_clk``.
 
 If a trial tree misses the insertion delay target, the root or the trunk is
 redesigned. The tolerance is not widened.
@@ -882,45 +927,58 @@ derate of a typical-only view, and the setup uncertainty of ``clk_a``.
 12.5 Area and outline
 ---------------------
 
-About 48,000 cells give about 6,000 um2 of standard cells, an average of
-0.125 um2 per cell (estimate until synthesis). The eight SRAMs of 8.36 x 33.6 um
-add 2,247 um2. The 8,247 um2 at 48% utilization need about 17,180 um2. The L
-with a 216 x 108 um bounding box has 17,496 um2, which gives 47.1% at the
-estimate.
+Before synthesis, about 48,000 cells were taken as about 6,000 um2 of
+standard cells, an average of 0.125 um2 per cell. The eight SRAMs of
+8.36 x 33.6 um add 2,247 um2. The 8,247 um2 at 48% utilization needed about
+17,180 um2, and the first outline, an L in a 216 x 108 um bounding box with
+17,496 um2, gave 47.1% at that estimate. Runs r02 to r05 used that outline.
 
-The RTL is frozen at the sources of commit c9c5fcd (section 14). Its scan
-netlist has 5,679.7 um2 of standard cells at the floorplan stage (run r05),
-and the SRAMs 2,247.2 um2, 7,926.9 um2 together. At 48% this needs a core of
-16,514 um2. The core is the L inset by one row (0.27 um), so a 2:1 bounding
-box of height h has a core of 1.5 h^2 - 1.62 h um2, and 48% gives h = 105.47 um.
-On the 2.16 um grid of the height, the nearest outline at or under 48% is
-211.68 x 105.84 um: an L of 16,803 um2 (die) with a core of 16,632 um2, at
-47.7%. The three SRAMs of a column (100.8 um) then leave 5.0 um of the
-height, against 7.2 um now. Until the outline is fixed, the block keeps the
-216 x 108 um outline (core 17,321 um2, 45.8% at the floorplan stage).
+The outline was fixed at RTL freeze from the frozen sources of commit c9c5fcd
+(section 14). Their scan netlist has 5,679.7 um2 of standard cells at the
+floorplan stage, and the SRAMs 2,247.2 um2, 7,926.9 um2 together. At 48% this
+needs a core of 16,514 um2. The core is the L inset by one row (0.27 um), so
+a 2:1 bounding box of height h has a core of 1.5 h^2 - 1.62 h um2, and 48%
+gives h = 105.47 um. The height must be a multiple of both the row height
+and the M4 pitch, which is a 2.16 um grid, and the nearest such outline at or
+under 48% is 211.68 x 105.84 um. Its L has 16,803 um2 of die and 16,632 um2
+of core, at 47.7%, and its bounding box has 22,404 um2. The floorplan stage
+on this outline reports the same figures:
 
-The west half has 11,664 um2 and the south leg 5,832 um2. With the south leg
+.. code-block:: text
+
+   [INFO FLW-0102] Cells 5679.7 um2, SRAMs 2247.2 um2, L 16632.0 um2, utilization 47.7%
+
+The west half has 11,202 um2 and the south leg 5,601 um2. With the south leg
 at about 20%, the west half holds about 61%, since the SRAMs and the datapath
 sit there.
 
 12.6 Neck tracks
 ----------------
 
-The 54 um neck crosses 1,125 M4 tracks (48 nm pitch) and 843 M6 tracks (64 nm
-pitch), 1,968 in all. The merged P4 word with its controls is about 580 nets,
-29% of them, and the shift controls from ``rate_match`` add about 100 more,
-35% in all. The three live segments between P2 and P4 would be about 1,540
-nets, 78% of the raw tracks and more than the roughly 1,390 left once the M6
-straps and the router's adjustment are taken off.
+The 52.92 um neck crosses 1,102 M4 tracks (48 nm pitch) and 826 M6 tracks
+(64 nm pitch), 1,928 in all. The ten M6 strap pairs that cross the neck each
+span 0.672 um and, with a wire's half width and spacing on either side, take
+12 M6 tracks, 120 in all. The router keeps 25% of each layer's tracks free,
+which leaves roughly 1,360 tracks for signals.
+
+The merged P4 word with its controls is about 580 nets, 30% of the raw
+tracks, and the shift controls from ``rate_match`` add about 100 more, 35% in
+all. The three live segments between P2 and P4 would be about 1,540 nets,
+80% of the raw tracks and more than the roughly 1,360 usable ones.
 
 12.7 East edge pins
 -------------------
 
 The east edge of the south leg holds 580 pins: ``mb_data`` (512), ``mb_start``
-(64), ``mb_valid``, ``mb_credit``, ``mb_rate_sel`` and ``mb_rate_ack``. On M4
-at the placer's default spacing of two tracks (96 nm), 54 um gives at most
-562 slots, fewer than the pins. Alternating M4 and M6 puts 290 pins on each
-layer, against 562 slots on M4 and 421 on M6.
+(64), ``mb_valid``, ``mb_credit``, ``mb_rate_sel`` and ``mb_rate_ack``. Pins
+of one layer are at least two tracks apart (section 10.4). On M4, which
+carries no strap at this edge, two tracks are 96 nm, and the 52.92 um edge
+gives at most 551 slots, fewer than the pins. On M6 two tracks are 128 nm.
+The ten M6 strap bands of 0.904 um take 9.04 um of the edge, and the other
+43.88 um give 342 slots. Alternating M4 and M6 puts 290 pins on each layer,
+against 551 slots on M4 and 342 on M6. Because the pins are first spread
+evenly, the pins of one layer lie about 0.18 um apart, which is more than the
+two tracks that they need.
 
 12.8 Static IR drop
 -------------------
@@ -929,13 +987,25 @@ Each rail may drop 3% of its supply from the M8 crossings of section 10.6 to
 the cells. Sign-off takes the power of the sustained FUNC_HI workload on the
 final netlist at the typical corner, 0.7 V, where 3% is 21 mV. Each SRAM
 counts its Liberty power and 1.5 mW more. The 3% is shared with the chip grid
-above the M8 crossings, and the block keeps 2.2% of it (integration notes,
-section 4.2).
+above the M8 crossings, and the block keeps 2.2% of it (Romblon-PSF
+Integration Notes, section 4.2).
 
-The routed block (run r05) draws 90.0 mW, of which 54.2 mW are the SRAMs. The
-kit's SRAM model carries far more internal power than the 1.5 mW of each
-SRAM that the budget assumes, so the figure is pessimistic. The drop is
-1.72% on VDD and 1.95% on VSS.
+The M7 strap pitch of 8.1 um was set on the 216 x 108 um outline. There the
+routed block (run r05) drew 90.0 mW, of which 54.2 mW are the SRAMs, and
+dropped 1.72% on VDD and 1.95% on VSS. The kit's SRAM model carries far more
+internal power than the 1.5 mW of each SRAM that the budget assumes, so these
+figures are pessimistic estimates. The fixed outline keeps the same straps
+and feed pitch over a smaller area. Its power and drop from run r07 are
+given below.
+
+=========  ==================  ====================  ==================
+Figure     216 x 108 um (r05)  Fixed outline         Limit
+                               (r07)
+=========  ==================  ====================  ==================
+Power      90.0 mW             89.2 mW               none
+VDD drop   1.72%               1.57%                 2.2% (block share)
+VSS drop   1.95%               1.89%                 2.2% (block share)
+=========  ==================  ====================  ==================
 
 13 Scan
 =======
@@ -943,15 +1013,23 @@ SRAM that the budget assumes, so the figure is pessimistic. The drop is
 The block has 16 scan chains, from ``scan_in`` to ``scan_out``. Shift runs in
 SHIFT (``test_mode`` = 1, ``scan_en`` = 1) with ``scan_clk`` on every root.
 
-Capture runs with ``test_mode`` = 1 and ``scan_en`` = 0, and each capture
-pulse is a ``scan_clk`` pulse on all roots. ``test_mode`` stays at 1 for the
-whole pattern, so the functional clock gates of the roots stay closed.
+Capture runs in CAPTURE (``test_mode`` = 1, ``scan_en`` = 0), and each
+capture pulse is a ``scan_clk`` pulse on all roots. ``test_mode`` stays at 1
+for the whole pattern, so the functional clock gates of the roots stay closed.
 
-No capture timing view exists yet, and this is an open item. None of FUNC_HI,
-FUNC_LO and SHIFT times the functional paths on ``scan_clk``, and the
-crossings of section 9.5, which have no hold check in the functional modes,
-become paths between flops on one clock in capture. A load, capture and
-unload simulation has not been written either.
+CAPTURE is a timing mode of its own. It times every functional path on
+``scan_clk`` with setup and hold checks, so the crossings of section 9.5,
+which have no hold check in the functional modes, are timed as paths between
+flops of one clock, and no crossing bound applies. The functional ports are
+timed against ``scan_clk`` at 2.0 ns in and out, like the scan ports. The
+flow's own constraints run ``scan_clk`` on every root with ``scan_en`` free,
+so capture paths are repaired together with the functional ones.
+
+A load, capture and unload simulation of the routed netlist
+(``scripts/scan_capture.sh``) shifts a pattern into all 16 chains, applies
+one capture pulse and shifts the result out. Every scan flop must unload the
+value at its D input before the pulse, or its loaded value if its clock gate
+was closed. Its result on the signed-off database is 6,481 of 6,481 captured bits as expected, with no mismatch (r07).
 
 14 RTL Freeze
 =============

@@ -19,6 +19,8 @@ r03    see record           placement       +52.2     0       not run   90,269  
 r04    see record           placement       +127.2    0       not run   21,253      n/a    5,880 um2
 r05a   see record           routed (trial)  -27.1     -77.9   -15.2     14          43     6,266 um2
 r05    3ee5498              ECO, sign-off   +25.5     0       +7.2      0           1      6,282 um2
+r06    989b1bb, a5b1324     ECO, sign-off   +13.6     0       +9.1      0           6      6,244 um2
+r07    d622e9a              ECO, sign-off   +7.8      0       +5.4      0           6      6,246 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -33,3 +35,11 @@ first full pass: clock trees, routing without overflow, an ECO on the routed
 database, GDS and the full sign-off in every mode. From r05 on, WNS and hold
 are sign-off's worst figures over the modes at SS and FF (hold), and DRC
 counts sign-off's router and deck markers.
+
+r06 rebuilt the block on the outline fixed at RTL freeze and cleared the
+slew, clock insertion and notch-wall placement misses of r05, but left four
+router markers in the core margin beside the notch. r07 obstructed that
+margin, routed with no violation and passed every sign-off check but DRC,
+where the last M5 strap pair at the east core edge breaks the M4 end
+spacing at three east pins. From r06 on, DRC counts the deck's markers
+beyond the stock classes.
