@@ -132,7 +132,9 @@ views: LEF, SDC         pass
 views: timing models    miss: setup within 2.5 ps, but hold at the
                         outputs up to 28.7 ps (SS) and 14.1 ps (FF)
                         better in the model, 3,756 checks over 5 ps
-rate switch (netlist)   not finished when this record was written
+rate switch (netlist)   pass, without delays: 66 switches, shortest
+                        pulse 500 ps, 38,719 columns in order, aligned
+                        after 1 superframe
 ======================  ====================================================
 
 .. image:: images/r07_layout.png

@@ -23,8 +23,9 @@ at RTL freeze and ran `make signoff` in FUNC_HI, FUNC_LO, SHIFT and
 CAPTURE from one routed database. Its verdict was SIGNOFF FAIL: 28 checks
 passed and DRC failed on one rule, six M4 end-spacing markers where the
 power grid's via stacks at the east core edge meet the east M4 pins
-(`signoff/pending`). Every own check that has finished passes. The RTL is
-frozen (specification section 14).
+(`signoff/pending`). Every own check passes but the comparison of the
+timing models with flat timing, whose output hold reads better in the
+models (also listed). The RTL is frozen (specification section 14).
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ with the checkout holding the views built from that run.
 | Line and branch coverage | >= 90% | 99.7% and 99.7% | r07, `signoff` coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r07, `signoff` mutants | met |
 | Rate switch HI to LO and back, RTL | no pulse < 500 ps, no lost or repeated column, alignment within 2 superframes | 128 switches at 8 clk_b phases and 4 request points, reset and longest profiles: shortest pulse 500 ps high and low, every column in order, aligned after 1 superframe | r07, `scripts/rate_switch.sh` | met |
-| Rate switch on the routed netlist, without delays | as above | not finished on r07 at the time of writing | r07, `make rate-switch-netlist` | open |
+| Rate switch on the routed netlist, without delays | as above | 66 switches (8 clk_b phases with the reset profiles, one longest-superframe switch each way): shortest pulse 500 ps high and low, 38,719 columns received in order of 39,467 sent, none lost or repeated, aligned after 1 superframe | r07, `make rate-switch-netlist` | met |
 | Backlog after a switch, 1 ms apart | fill back within 1 ms | HI to LO: 63.2 to a peak of 80 words, back in 252 us; LO to HI: 18.0 to 46 words, back in 136 us (RTL) | r07, `scripts/rate_switch.sh` | met |
 | Control outputs after reset (four-state) | none unknown | none | r07, `scripts/four_state.sh` | met |
 | Setup at SS, FUNC_HI (clk_a 1.0 GHz) | >= 0 | +7.8 ps | r07, `signoff` slack | met |
@@ -105,9 +106,11 @@ The project needs these installed tools and nothing else:
 Each flow stage saves its database and runs again only when the content of
 its inputs changes. `build/` may be a link to a cache folder. Every stage
 runs at 10 threads, so that a run repeats exactly. On this machine's 15
-cores, the stages after synthesis took about 75 minutes and the sign-off run
-with the own checks 29 minutes (run r05). `make ci` took 15.6 minutes on a
-clean clone of commit 1c497ab.
+cores, the stages after synthesis took about 68 minutes and `make signoff`
+102 minutes, 33 of them in `signoff` itself (run r07, with other runs
+sharing the machine). `make ci` took 23.3 minutes on a clean clone of commit
+d622e9a, at low priority beside two flow runs, and 15.6 minutes on an idle
+machine at commit 1c497ab.
 
 ## Layout of the repository
 
