@@ -73,35 +73,42 @@ proc net_pins {} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO did not touch but whose neighbourhood it changed. That net's
-# wires are removed and the route is run again.
+# that the ECO did not touch but whose neighbourhood it changed. Routing
+# again in the same session left shorts (169 markers in r08), so the round
+# starts again in a new session, with that net's wires removed too.
 proc route_eco {} {
-  global detail_route_last_pass reports block
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $detail_route_last_pass \
-                         -output_drc $reports/7_eco_route_drc.rpt -drc_report_iter_step 5 \
-                         -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      utl::info FLW 955 "Router violations after the last pass: [drt::detailed_route_num_drvs]"
-      return
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 958 "No access point on $pin: [$net getName] is routed again"
+  global detail_route_last_pass reports block round flow_dir build_dir
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $detail_route_last_pass \
+                       -output_drc $reports/7_eco_route_drc.rpt -drc_report_iter_step 5 \
+                       -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    utl::info FLW 955 "Router violations after the last pass: [drt::detailed_route_num_drvs]"
+    return
   }
-  utl::error FLW 959 "Detailed routing of the ECO stopped on pin access four times"
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  if {$attempt >= 4} {
+    utl::error FLW 959 "Detailed routing of the ECO stopped on pin access four times"
+  }
+  set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+  set ::env(ECO_EXTRA_NETS) [concat [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : ""}] \
+                               [$net getName]]
+  set log $build_dir/logs/7_eco_round${round}_attempt$::env(ECO_ATTEMPT).log
+  utl::warn FLW 958 "No access point on $pin: round $round starts again with [$net getName] routed again, see $log"
+  if {[catch {exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/7_eco.tcl > $log 2>@1}]} {
+    utl::error FLW 964 "ECO round $round, attempt $::env(ECO_ATTEMPT), failed, see $log"
+  }
+  exit
 }
 
 # Each round's database is saved and then extracted in a session of its
@@ -244,6 +251,15 @@ proc eco_round {round} {
         odb::dbWire_destroy [$net getWire]
       }
       incr touched
+    }
+  }
+  if {[info exists ::env(ECO_EXTRA_NETS)]} {
+    foreach name $::env(ECO_EXTRA_NETS) {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
     }
   }
   utl::info FLW 953 "Round $round: nets new or changed by the ECO: $touched"
