@@ -159,7 +159,7 @@ set rail_width      0.018
 set m5_width        0.120
 set m5_spacing      0.072
 set m5_pitch        5.400
-set m5_offset       0.300
+set m5_offset       1.000
 set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.400
@@ -170,6 +170,10 @@ set m7_pitch        8.100
 set m7_offset       2.000
 set macro_m5_width  0.120
 set macro_m5_pitch  2.700
+
+# The M5 offset keeps the last strap pair 4.7 um from the east edge. At
+# 0.3 um its via stacks onto the rails left M4 pads 26 nm from the east M4
+# pins, which breaks the deck's 40 nm end spacing (M4.S.2, run r07).
 
 # V6 cuts at the default pitch break the deck's 45 nm spacing.
 set m6_m7_cut_pitch  {0.08 0.08}
