@@ -491,4 +491,26 @@ input that it reaches.
        the routed parasitics into groups with a buffer each, and runs up to
        two repair rounds, each in a session of its own.
      - sign-off electrical
-     - fixed, no slew miss (r06 and r07)
+     - fixed, no slew miss (r06, r07 and r08)
+   * - P12
+     - With the M5 straps at a 0.3 um offset, the last pair stood at the
+       east core edge (211.30 to 211.42 um). Its via stacks onto the rails
+       left M4 pads 26 nm from the east M4 pins at 0.54, 1.08 and 3.23 um,
+       against the deck's 40 nm end spacing (M4.S.2, six markers in r06
+       and r07). The router does not check that rule.
+     - serious
+     - The M5 offset is 1.0 um, which puts the last pair 4.7 um from the
+       east edge and 1.4 um from the notch wall. The pin slots follow the
+       new strap positions on their own.
+     - sign-off DRC
+     - fixed, no marker beyond the stock classes (r08)
+   * - P13
+     - In the r08 ECO the router lost the access point of a scan enable
+       pin (DRT-1231). Routing again in the same session, with that net's
+       wires removed, left 169 shorts after 64 passes.
+     - serious
+     - The ECO round starts again in a new session from its starting
+       database, with that net's wires removed along with the nets that the
+       repair touched.
+     - ECO stage log, sign-off routing
+     - fixed, 0 router violations (r08)

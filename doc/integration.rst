@@ -21,7 +21,8 @@ the Romblon-PSF Interface Sheet. Section numbers cited below are those of the
 block specification, Romblon-PSF Frame Builder Slice, unless another document
 is named.
 
-The block is not signed off yet. Its sign-off status is in the README.
+The block passed the sign-off command in run r08, and release 1.0 waits on
+the timing model miss given in section 2. Its status is in the README.
 
 2 Hand-off Views
 ================
@@ -54,11 +55,11 @@ each file.
 
 A timing model holds one clock-to-output arc for each output, the latest,
 so hold at the block's outputs reads better from the model than from flat
-timing of the routed block, by up to 28.7 ps at SS and 14.1 ps at FF (r07
+timing of the routed block, by up to 27.4 ps at SS and 13.2 ps at FF (r08
 database, own model check). The chip must keep that margin at the
 receivers of the block's outputs, or time them flat with the netlist and
 SPEF. Setup and input hold of the models agree with flat timing within
-2.5 ps. The kit's flop and clock gate views must be read with the
+1.9 ps. The kit's flop and clock gate views must be read with the
 condition on the clock gate's falling GCLK arc removed, as sign-off reads
 them, because the modes hold some gates open by case analysis, and stock
 OpenSTA then passes no clock through them.
@@ -157,7 +158,7 @@ VDD at 12.5 + 25k um, VSS at 25k    1.72%            1.95%            r05 (216 x
                                                                       sign-off
 Either rail at 7.7 + 25k um         2.11%            2.13%            r05 review, P2
                                                                       (216 x 108 um)
-VDD at 12.5 + 25k um, VSS at 25k    1.57%     1.89%     r07,
+VDD at 12.5 + 25k um, VSS at 25k    1.59%            2.08%            r08,
                                                                       sign-off
 ==================================  ===============  ===============  =====================
 
@@ -265,7 +266,7 @@ Locked ceiling (size check: 1.5 times it)  96,000
 Synthesized scan netlist                   44,317          r05
 Placed, before the clock tree              44,196          r07
 Placed, sign-off                           49,979          r05 (216 x 108 um)
-Placed, sign-off                           48,437          r07
+Placed, sign-off                           48,351          r08
 =========================================  ==============  ====================
 
 9 Estimates

@@ -646,7 +646,7 @@ of the die area. The densities measured after placement are given below.
 
 =============  ============  =================================  =================================
 Region         Area          Density, 216 x 108 um (run r05)    Density, fixed outline
-                                                                (r07)
+                                                                (r08)
 =============  ============  =================================  =================================
 West half      11,202 um2    59.8% (of 11,664 um2)              62.3%
 South leg      5,601 um2     17.3% (of 5,832 um2)               18.0%
@@ -995,16 +995,16 @@ routed block (run r05) drew 90.0 mW, of which 54.2 mW are the SRAMs, and
 dropped 1.72% on VDD and 1.95% on VSS. The kit's SRAM model carries far more
 internal power than the 1.5 mW of each SRAM that the budget assumes, so these
 figures are pessimistic estimates. The fixed outline keeps the same straps
-and feed pitch over a smaller area. Its power and drop from run r07 are
-given below.
+and feed pitch over a smaller area. Its power and drop from the signed-off
+run r08 are given below.
 
 =========  ==================  ====================  ==================
 Figure     216 x 108 um (r05)  Fixed outline         Limit
-                               (r07)
+                               (r08)
 =========  ==================  ====================  ==================
-Power      90.0 mW             89.2 mW               none
-VDD drop   1.72%               1.57%                 2.2% (block share)
-VSS drop   1.95%               1.89%                 2.2% (block share)
+Power      90.0 mW             89.5 mW               none
+VDD drop   1.72%               1.59%                 2.2% (block share)
+VSS drop   1.95%               2.08%                 2.2% (block share)
 =========  ==================  ====================  ==================
 
 13 Scan
@@ -1029,7 +1029,8 @@ A load, capture and unload simulation of the routed netlist
 (``scripts/scan_capture.sh``) shifts a pattern into all 16 chains, applies
 one capture pulse and shifts the result out. Every scan flop must unload the
 value at its D input before the pulse, or its loaded value if its clock gate
-was closed. Its result on the signed-off database is 6,481 of 6,481 captured bits as expected, with no mismatch (r07).
+was closed. Its result on the signed-off database is 6,481 of 6,481 captured bits as
+expected, with no mismatch (r08).
 
 14 RTL Freeze
 =============

@@ -21,6 +21,7 @@ r05a   see record           routed (trial)  -27.1     -77.9   -15.2     14      
 r05    3ee5498              ECO, sign-off   +25.5     0       +7.2      0           1      6,282 um2
 r06    989b1bb, a5b1324     ECO, sign-off   +13.6     0       +9.1      0           6      6,244 um2
 r07    d622e9a              ECO, sign-off   +7.8      0       +5.4      0           6      6,246 um2
+r08    ed91c39              ECO, sign-off   +4.4      0       +6.8        0           0      6,247 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -43,3 +44,6 @@ margin, routed with no violation and passed every sign-off check but DRC,
 where the last M5 strap pair at the east core edge breaks the M4 end
 spacing at three east pins. From r06 on, DRC counts the deck's markers
 beyond the stock classes.
+r08 moved the M5 straps off the east edge, which cleared that DRC rule,
+and its ECO restarted a round in a new session after the router lost a
+pin's access point.
