@@ -112,9 +112,8 @@ its inputs changes. `build/` may be a link to a cache folder. Every stage
 runs at 10 threads, so that a run repeats exactly. On this machine's 15
 cores, the stages after synthesis took about 68 minutes and `make signoff`
 102 minutes, 33 of them in `signoff` itself (run r07, with other runs
-sharing the machine). `make ci` took 23.3 minutes on a clean clone of commit
-d622e9a, at low priority beside two flow runs, and 15.6 minutes on an idle
-machine at commit 1c497ab.
+sharing the machine). `make ci` took 18.1 minutes on a clean clone of
+commit 0d89d85 with an empty HOME.
 
 ## Layout of the repository
 
