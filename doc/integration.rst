@@ -37,8 +37,9 @@ GDS           final layout of the block
 LEF           abstract with the 211.68 x 105.84 um bounding box, the pins,
               and obstructions on M1 to M7 over the L only, so the notch
               stays free
-Liberty       timing model for each mode (FUNC_HI, FUNC_LO, SHIFT, CAPTURE)
-              at the slow and fast corners (SS and FF)
+Liberty       timing model and early timing model for each mode (FUNC_HI,
+              FUNC_LO, SHIFT, CAPTURE) at the slow and fast corners (SS and
+              FF); the early model serves ``read_liberty -min``
 Netlist       final Verilog netlist with scan chains, without tap, fill and
               decap cells
 SPEF          extracted parasitics of the routed block, for flat timing of the
@@ -53,13 +54,24 @@ register's arrival at the corner (late for ``-max``, early for ``-min``), so
 they need no pin of the layout. The arrivals used are listed at the head of
 each file.
 
-A timing model holds one clock-to-output arc for each output, the latest,
-so hold at the block's outputs reads better from the model than from flat
-timing of the routed block, by up to 27.4 ps at SS and 13.2 ps at FF (r08
-database, own model check). The chip must keep that margin at the
-receivers of the block's outputs, or time them flat with the netlist and
-SPEF. Setup and input hold of the models agree with flat timing within
-1.9 ps. The kit's flop and clock gate views must be read with the
+A Liberty arc holds one delay. Each mode and corner therefore has two
+timing models of the same cell: the model, whose clock-to-output arcs are
+the latest arrival at each output, and the early model
+(``romblon_psf_<mode>_<corner>_early.lib``), whose clock-to-output delay
+tables follow flat early timing, load by load. The chip reads the model for
+late timing and the early model for early timing, in OpenSTA::
+
+    read_liberty -max romblon_psf_FUNC_HI_slow.lib
+    read_liberty -min romblon_psf_FUNC_HI_slow_early.lib
+
+Read alone, the model makes hold at the block's outputs up to 27.4 ps (SS)
+and 13.2 ps (FF) more optimistic than flat timing (r08 database, own model
+check, before the early models existed). With both read, setup and hold
+at every compared port agree with flat timing of the routed block within
+1.9 ps (r08 database, own model check of ``make views-check``). Both
+models are written without the global OCV derates, which the chip applies
+to their arcs as to its own cells.
+The kit's flop and clock gate views must be read with the
 condition on the clock gate's falling GCLK arc removed, as sign-off reads
 them, because the modes hold some gates open by case analysis, and stock
 OpenSTA then passes no clock through them.

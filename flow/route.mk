@@ -114,7 +114,9 @@ $(FLOW_BUILD)/7_eco.png: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
 # ============================================================================
 
 # One OpenROAD session for each mode and corner, because with several
-# corners loaded the fast model gets the slow clock-to-output. VIEWS_STAGE
+# corners loaded the fast model gets the slow clock-to-output. Each session
+# writes the model, its early model (clock-to-output from early timing, for
+# read_liberty -min) and the mode's SDC at that corner. VIEWS_STAGE
 # picks the routed database, 6_final or 7_eco. The text views (LEF, Liberty
 # and SDC) are committed in views/, and sign-off compares them with the
 # ones built here.
@@ -127,7 +129,8 @@ VIEW_INPUTS    = $(FLOW_BUILD)/$(VIEWS_STAGE).odb $(FLOW_BUILD)/$(VIEWS_STAGE).s
   flow/views.tcl flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 VIEW_MODELS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(DESIGN)_$(mode)_$(corner)))
-VIEW_TEXT      = $(DESIGN).lef $(addsuffix .lib,$(VIEW_MODELS)) $(addsuffix .sdc,$(VIEW_MODELS))
+VIEW_TEXT      = $(DESIGN).lef $(addsuffix .lib,$(VIEW_MODELS)) $(addsuffix _early.lib,$(VIEW_MODELS)) \
+  $(addsuffix .sdc,$(VIEW_MODELS))
 
 .PHONY: views-update views-check views-check-lef views-check-models views-check-sdc views-check-cases pin-order
 

@@ -304,6 +304,170 @@ write_text $views/$model.lib "/* $generated, $mode at the $corner corner */\n[jo
 utl::info FLW 977 "Set $changed setup and hold values of [dict size $corrections] inputs to derated timing"
 
 # ============================================================================
+# Early model
+# ============================================================================
+
+# A Liberty arc holds one delay, and write_timing_model gives each output
+# the latest clock-to-output arrival. Hold at the top wants the earliest,
+# which is up to 20 ps shorter: early timing takes other edges through the
+# output's cone, and its derated slews compound along the clock tree. The
+# early model is the same cell with each clock-to-output delay table moved
+# to flat early timing, load by load, over the global early derate, which
+# the top applies again. Its transition tables stay those of the model.
+# The top reads it with read_liberty -min beside the model (read_liberty
+# -max, or without either flag).
+set early_derate ""
+set late_derate ""
+foreach line $derates {
+  regexp {^set_timing_derate -early ([0-9.]+)$} $line -> early_derate
+  regexp {^set_timing_derate -late ([0-9.]+)$} $line -> late_derate
+}
+if {$early_derate eq "" || $late_derate eq ""} {
+  utl::error FLW 978 "No global early and late derate in the constraints of $mode"
+}
+
+# Output arcs of the model: {pin kind index values} for each clock-to-output
+# table, kind being cell_rise, cell_fall, rise_transition or fall_transition
+set model_lines $lines
+set tables {}
+set pin ""
+set direction ""
+set type ""
+set kind ""
+set index ""
+foreach line $model_lines {
+  if {[regexp {^    pin\("([^"]*)"\)} $line -> pin]} {
+    set direction ""
+    continue
+  }
+  regexp {direction : (\S+);} $line -> direction
+  regexp {timing_type : (\S+);} $line -> type
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
+    continue
+  }
+  if {[regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+    continue
+  }
+  if {$direction eq "output" && $type in {rising_edge falling_edge} && $kind ne ""
+      && [regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
+    lappend tables [list $pin $kind [lmap value [split $index ,] {string trim $value}] \
+      [lmap value [split $values ,] {string trim $value}]]
+    set kind ""
+  }
+}
+if {[llength $tables] == 0} {
+  utl::error FLW 979 "No clock-to-output table in the model of $mode"
+}
+
+# Early and late arrival at each output, at each load of the tables
+set outputs [lsort -unique [lmap table $tables {lindex $table 0}]]
+set table_loads [lsort -real -unique [concat {*}[lmap table $tables {lindex $table 2}]]]
+set measured {}
+foreach load $table_loads {
+  set_load -pin_load $load [get_ports $outputs]
+  foreach port $outputs {
+    set port_pin [sta::get_port_pin [get_ports $port]]
+    foreach edge {rise fall} {
+      dict set measured $port $load $edge [list \
+        [get_property $port_pin arrival_min_$edge] \
+        [get_property $port_pin arrival_max_$edge]]
+    }
+  }
+}
+set_load -pin_load 0 [get_ports $outputs]
+
+# Each early table is the model's table less the spread between flat late
+# and early arrival at the same load, each over its derate. The model's own
+# table is kept as the base, because write_timing_model puts the load on a
+# long port net in its own way: flat late timing can be off the model's
+# table at the smallest loads (by 15 ps on the scan outputs, with 7 fF of
+# wire), while the spread hardly moves with the load.
+set early_tables {}
+set late_error {}
+set untimed {}
+set listing [open $scratch/${model}_early.txt w]
+puts $listing "# port table load model late/derate early/derate early-table"
+foreach table $tables {
+  lassign $table port kind index values
+  if {![string match cell_* $kind]} {
+    continue
+  }
+  set edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
+  set new {}
+  foreach load $index value $values {
+    lassign [dict get $measured $port $load $edge] early late
+    if {![string is double -strict $early] || abs($early) > 1e20
+        || ![string is double -strict $late] || abs($late) > 1e20} {
+      lappend untimed $port
+      set new {}
+      break
+    }
+    set late_value [expr {$late / $late_derate}]
+    set early_value [expr {$value - ($late_value - $early / $early_derate)}]
+    puts $listing [format "%s %s %s %s %.3f %.3f %.3f" $port $kind $load $value \
+      $late_value [expr {$early / $early_derate}] $early_value]
+    set error [expr {abs($late_value - $value)}]
+    if {![dict exists $late_error $port] || $error > [dict get $late_error $port]} {
+      dict set late_error $port $error
+    }
+    lappend new [format %.5f $early_value]
+  }
+  if {[llength $new]} {
+    dict set early_tables $port $kind [join $new ","]
+  }
+}
+close $listing
+set untimed [lsort -unique $untimed]
+foreach port $untimed {
+  if {[dict exists $early_tables $port]} {
+    dict unset early_tables $port
+  }
+}
+set agree_ps 1.0
+set apart {}
+set worst_late 0.0
+dict for {port error} $late_error {
+  if {$error > $agree_ps} {
+    lappend apart $port
+  }
+  set worst_late [expr {max($worst_late, $error)}]
+}
+
+set lines {}
+set pin ""
+set kind ""
+set changed 0
+foreach line $model_lines {
+  if {[regexp {^    pin\("([^"]*)"\)} $line -> pin]} {
+    set kind ""
+  }
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind
+  if {$kind ne "" && [dict exists $early_tables $pin $kind]
+      && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
+    set line "$head[dict get $early_tables $pin $kind]$tail"
+    set kind ""
+    incr changed
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+set first [string first "library ($model) " $text]
+if {$first < 0} {
+  utl::error FLW 980 "No library name $model in the model"
+}
+set text [string replace $text $first [expr {$first + [string length "library ($model)"] - 1}] \
+  "library (${model}_early)"]
+if {$changed == 0} {
+  utl::error FLW 981 "No clock-to-output table of the early model was written"
+}
+write_text $views/${model}_early.lib \
+  "/* $generated, $mode at the $corner corner, early clock-to-output for read_liberty -min */\n$text"
+utl::info FLW 982 [format "Early tables for %d of %d outputs; left late, untimed early: %d (%s); flat late timing off the model's tables by at most %.2f ps, over %.1f ps at %d outputs (%s)" \
+  [dict size $early_tables] [llength $outputs] \
+  [llength $untimed] [expr {[llength $untimed] ? [join $untimed] : "none"}] \
+  $worst_late $agree_ps [llength $apart] [expr {[llength $apart] ? [join [lsort -dictionary $apart]] : "none"}]]
+
+# ============================================================================
 # Constraints
 # ============================================================================
 

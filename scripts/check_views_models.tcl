@@ -48,8 +48,11 @@ proc write_text {path text} {
   close $channel
 }
 
-# Worst setup and hold slack of every signal port, one line each
-proc port_slacks {tag} {
+# Worst setup and hold slack of every signal port, one line each. A port
+# named in 'open' reaches no pin and is untimed: OpenSTA gave such a port a
+# stale slack in this loop (paddr[0] read -2358 ps on run r08 after other
+# ports had been read, and INF when read alone).
+proc port_slacks {tag {open {}}} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in {VDD VSS}} {
@@ -58,7 +61,7 @@ proc port_slacks {tag} {
     set values {}
     foreach side {max min} {
       set slack [get_property $port slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      if {$name in $open || ![string is double -strict $slack] || abs($slack) > 1e20} {
         set slack INF
       }
       lappend values $slack
@@ -104,7 +107,17 @@ if {[env_or VIEWS_SESSION ""] eq "flat"} {
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
 
-  port_slacks FLAT
+  # Ports whose net reaches no instance pin
+  set block [ord::get_db_block]
+  set open {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend open [$bterm getName]
+    }
+  }
+  puts "OPEN [llength $open] [lsort $open]"
+  port_slacks FLAT $open
 
   # Port constraints for the model: clocks, port delays as numbers, loads,
   # global derates and exceptions between ports and clocks
@@ -156,7 +169,10 @@ if {[env_or VIEWS_SESSION ""] eq "flat"} {
 if {[env_or VIEWS_SESSION ""] eq "model"} {
   set mode   $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
-  read_liberty $views/${design}_${mode}_$corner.lib
+  # The model serves late timing and the early model early timing, as the
+  # top reads them.
+  read_liberty -max $views/${design}_${mode}_$corner.lib
+  read_liberty -min $views/${design}_${mode}_${corner}_early.lib
   read_verilog $work/wrapper_${mode}_$corner.v
   link_design ${design}_wrapper
   read_sdc $work/ports_${mode}_$corner.sdc
@@ -170,6 +186,7 @@ if {[env_or VIEWS_SESSION ""] eq "model"} {
 # ============================================================================
 
 file mkdir $work
+set open_ports {}
 set misses {}
 set untimed {}
 set rows {}
@@ -232,9 +249,10 @@ proc slacks {text tag} {
 foreach mode $modes {
   foreach corner $corners {
     set model $views/${design}_${mode}_$corner.lib
+    set early $views/${design}_${mode}_${corner}_early.lib
     set label "$mode $corner"
-    if {![file readable $model]} {
-      lappend misses "$label: no model $model"
+    if {![file readable $model] || ![file readable $early]} {
+      lappend misses "$label: no model $model or early model $early"
       continue
     }
 
@@ -242,6 +260,9 @@ foreach mode $modes {
     if {$flat_text eq ""} {
       lappend misses "$label: the flat session did not finish, see $work/flat_${mode}_$corner.log"
       continue
+    }
+    if {[regexp -line {^OPEN (\d+) ?(.*)$} $flat_text -> count names] && $count > 0} {
+      dict set open_ports $names 1
     }
     set ports {}
     foreach line [regexp -all -inline -line {^PORT .*$} $flat_text] {
@@ -336,6 +357,9 @@ foreach mode $modes {
 puts "Models    $views"
 puts "Flat      $database with $spef"
 puts [format "Tolerance %.1f ps on every port's worst setup and hold slack" $tolerance]
+foreach names [dict keys $open_ports] {
+  puts "Untimed   ports that reach no pin: [join $names]"
+}
 puts ""
 puts [format "%-8s %-6s %8s %6s %9s %9s %-16s %-16s %6s %7s %7s" \
   Mode Corner Compared Apart "Setup" "Hold" "Setup port" "Hold port" Misses "Flat s" "Model s"]
