@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/route.mk
 
 .PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share \
-  rate-switch-netlist signoff clean
+  rate-switch-netlist signoff signoff-run release clean
 
 all: place
 
@@ -70,22 +70,27 @@ rate-switch-netlist: $(FINAL_NETLIST)
 # Sign-off
 # ============================================================================
 
-# The full sign-off run on the database after the ECO, then every own
-# check. Each one runs even when an earlier one fails, and the target fails
-# if any did.
+# The full sign-off run on the database after the ECO and every own check,
+# side by side, SIGNOFF_PARALLEL at a time, longest first. Each one runs
+# even when another fails, and the target fails if any did.
 # RECORD=--record renews runs/signoff.csv, the figures that sign-off's
-# record check holds later runs to.
-SIGNOFF_OWN = own-checks floorplan-check scan-shift scan-capture clock-latency slvt-share \
-  views-check rate-switch-netlist
+# record check holds later runs to. RELEASE=--release adds the release bars
+# (make release).
+SIGNOFF_OWN = rate-switch-netlist views-check own-checks scan-shift scan-capture \
+  floorplan-check clock-latency slvt-share
+SIGNOFF_PARALLEL ?= 3
 RECORD ?=
+RELEASE ?=
 
 signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png views
-	@status=0; \
-	$(SIGNOFF) -j $(JOBS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
-	for check in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
+	  signoff-run $(SIGNOFF_OWN) || { echo "SIGNOFF TARGET FAILED: see the errors above"; exit 1; }
+
+signoff-run:
+	$(SIGNOFF) -j $(JOBS) $(RECORD) $(RELEASE) --out build/signoff/$(DESIGN)
+
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=--release
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff build/checks
