@@ -231,7 +231,7 @@ for entry in "${runs[@]}"; do
   log=$out/runs/$name.log
   status=$(cat "$out/runs/$name.status" 2> /dev/null || echo missing)
   echo
-  echo "== $name"
+  echo "case $name"
   grep -e '^run:' -e '^switch ' -e '^  ' -e '^core clock:' -e '^columns:' -e '^superframes received:' \
        -e '^buffer fill' -e '^recovery ' -e '^ERROR' "$log"
   if [ "$status" = 124 ]; then
