@@ -193,8 +193,14 @@ views-check-cases: views
 	FLOW_BUILD=$(FLOW_BUILD) tests/cases/views_sdc_bad.sh
 	FLOW_BUILD=$(FLOW_BUILD) VIEWS_STAGE=$(VIEWS_STAGE) FLOW_CORES=$(FLOW_CORES) tests/cases/views_model_bad.sh
 
-# Pin order of the interface sheet, from the routed DEF
+# Pin order of the interface sheet, from the routed DEF: the full list and
+# the page of the interface sheet, written into doc/ to be committed.
+# PIN_ORDER_RUN names the run in the text.
+PIN_ORDER_RUN ?=
 pin-order: $(FLOW_BUILD)/$(VIEWS_STAGE).odb
 	@mkdir -p $(VIEWS_DIR)
-	tclsh scripts/pin_order.tcl $(FLOW_BUILD)/$(VIEWS_STAGE).def > $(VIEWS_DIR)/pin_order.rst.tmp
-	mv $(VIEWS_DIR)/pin_order.rst.tmp $(VIEWS_DIR)/pin_order.rst
+	PIN_ORDER_RUN=$(PIN_ORDER_RUN) tclsh scripts/pin_order.tcl $(FLOW_BUILD)/$(VIEWS_STAGE).def \
+	  > $(VIEWS_DIR)/pin_order.rst
+	PIN_ORDER_RUN=$(PIN_ORDER_RUN) tclsh scripts/pin_order.tcl -summary $(FLOW_BUILD)/$(VIEWS_STAGE).def \
+	  > $(VIEWS_DIR)/pin_summary.rst
+	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/pin_summary.rst doc/

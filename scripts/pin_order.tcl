@@ -2,17 +2,17 @@
 # pin_order.tcl    Pin order table of the interface sheet
 # ============================================================================
 
-# tclsh scripts/pin_order.tcl [-full] DEF > pin_order.rst
+# tclsh scripts/pin_order.tcl [-summary] DEF > pin_order.rst
 #
 # Pins are listed edge by edge, west and east from south to north, south
-# and north from west to east, with the centre of the first and last pin
-# of each row. Where the order repeats with a fixed step in every bus bit,
-# and the layers alternate, the pins are given as one row. -full lists
-# every pin with its own centre.
+# and north from west to east, each with its layer and the centre of its
+# shape along the edge. -summary gives one row for each group of bus pins
+# between single pins, and one for each single pin, with the centres of
+# the first and last pin: the page of the interface sheet.
 
-set full [expr {[lindex $argv 0] eq "-full"}]
-if {[llength $argv] != 1 + $full} {
-  puts stderr "usage: tclsh pin_order.tcl \[-full\] DEF"
+set summary [expr {[lindex $argv 0] eq "-summary"}]
+if {[llength $argv] != 1 + $summary} {
+  puts stderr "usage: tclsh pin_order.tcl \[-summary\] DEF"
   exit 2
 }
 set def_file [lindex $argv end]
@@ -147,127 +147,153 @@ proc bus_bit {name} {
   return [list $name ""]
 }
 
-# Pins covered from start on, repeating with the given period: each lane
-# keeps its bus and steps its bit by a fixed amount, and the layers
-# alternate with period two.
-proc run_length {pins start period} {
-  set count [llength $pins]
-  set steps {}
-  set length 1
-  for {set m [expr {$start + 1}]} {$m < $count} {incr m} {
-    lassign [lindex $pins $m] along name layer
-    if {$m >= $start + 2 && $layer ne [lindex $pins [expr {$m - 2}] 2]} {
-      break
-    }
-    if {$m >= $start + $period} {
-      lassign [bus_bit $name] bus bit
-      lassign [bus_bit [lindex $pins [expr {$m - $period}] 1]] previous_bus previous_bit
-      if {$bit eq "" || $previous_bit eq "" || $bus ne $previous_bus} {
-        break
-      }
-      set lane [expr {($m - $start) % $period}]
-      set step [expr {$bit - $previous_bit}]
-      if {$step == 0} {
-        break
-      }
-      if {[llength $steps] <= $lane} {
-        lappend steps $step
-      } elseif {[lindex $steps $lane] != $step} {
-        break
-      }
-    }
-    incr length
-  }
-  return [list [expr {$length / $period * $period}] $steps]
+proc single_rows {pins} {
+  return [lmap pin $pins {
+    lassign $pin along name layer
+    list $name $layer [microns $along]
+  }]
 }
 
-proc lane_text {bus base step} {
-  set term [expr {abs($step) == 1 ? "j" : "[expr {abs($step)}]j"}]
-  if {$step > 0} {
-    return [expr {$base == 0 ? "$bus\[$term\]" : "$bus\[$term+$base\]"}]
-  }
-  return "$bus\[$base-$term\]"
-}
+# ============================================================================
+# Summary
+# ============================================================================
 
-# Lanes of one bus with one step and consecutive bits, as a range
-proc lanes_text {lanes} {
+# Bits as ranges: 0:7, 9, 12:15
+proc bit_ranges {bits} {
+  set bits [lsort -integer -unique $bits]
   set parts {}
-  set group {}
-  foreach lane [concat $lanes {{}}] {
-    set previous [lindex $group end]
-    if {$lane ne "" && $previous ne ""} {
-      lassign $previous bus base step
-      if {[lindex $lane 0] eq $bus && [lindex $lane 2] == $step && [lindex $lane 1] == $base + 1} {
-        lappend group $lane
-        continue
-      }
+  set low [lindex $bits 0]
+  set high $low
+  foreach bit [concat [lrange $bits 1 end] {{}}] {
+    if {$bit ne "" && $bit == $high + 1} {
+      set high $bit
+      continue
     }
-    if {[llength $group] > 2} {
-      lappend parts "[lane_text {*}[lindex $group 0]] to [lane_text {*}[lindex $group end]]"
-    } else {
-      foreach member $group {
-        lappend parts [lane_text {*}$member]
-      }
-    }
-    set group [expr {$lane eq "" ? {} : [list $lane]}]
+    lappend parts [expr {$low == $high ? $low : "$low:$high"}]
+    set low $bit
+    set high $bit
   }
   return [join $parts ", "]
 }
 
-proc rows {pins} {
-  set rows {}
-  set start 0
-  while {$start < [llength $pins]} {
-    set best {1 1 {}}
-    foreach period {1 2 3 4 5 6 7 8 9 10 11 12} {
-      lassign [run_length $pins $start $period] length steps
-      if {$length >= max(2 * $period, 3) && $length > [lindex $best 1]} {
-        set best [list $period $length $steps]
-      }
+# Order of a bus's bits along the edge: the largest distance by which a
+# bit lies before a lower bit, in database units
+proc bit_order {members} {
+  set worst 0
+  set reach ""
+  foreach member [lsort -integer -index 0 $members] {
+    lassign $member bit along
+    if {$reach ne "" && $reach - $along > $worst} {
+      set worst [expr {$reach - $along}]
     }
-    lassign $best period length steps
-    set run [lrange $pins $start [expr {$start + $length - 1}]]
-    lassign [lindex $run 0] first_along first_name first_layer
-    set last_along [lindex $run end 0]
-    set layers $first_layer
-    if {$length > 1 && [lindex $run 1 2] ne $first_layer} {
-      lappend layers [lindex $run 1 2]
-    }
-    if {$length == 1} {
-      set text $first_name
-    } elseif {$period == 1} {
-      set text "$first_name to [lindex $run end 1]"
-      if {abs([lindex $steps 0]) != 1} {
-        append text " by [expr {abs([lindex $steps 0])}]"
-      }
-    } else {
-      set lanes {}
-      foreach pin [lrange $run 0 [expr {$period - 1}]] step $steps {
-        lassign [bus_bit [lindex $pin 1]] bus bit
-        lappend lanes [list $bus $bit $step]
-      }
-      set text "for j = 0 to [expr {$length / $period - 1}]: [lanes_text $lanes]"
-    }
-    lappend rows [list $text $length [join $layers ", "] [microns $first_along] \
-      [expr {$length > 1 ? [microns $last_along] : "-"}]]
-    incr start $length
+    set reach [expr {$reach eq "" ? $along : max($reach, $along)}]
   }
-  return $rows
+  return $worst
 }
 
-proc single_rows {pins} {
-  return [lmap pin $pins {
-    lassign $pin along name layer
-    list $name 1 $layer [microns $along] -
-  }]
+# A group closes at a single pin, or where a new bus starts once every bus
+# of the group has all its pins of the edge in it.
+proc summary_rows {pins} {
+  global units
+  set totals {}
+  foreach pin $pins {
+    lassign [bus_bit [lindex $pin 1]] bus bit
+    if {$bit ne ""} {
+      dict incr totals $bus
+    }
+  }
+  set rows {}
+  set group {}
+  foreach pin [concat $pins {{}}] {
+    set bus ""
+    set bit ""
+    if {$pin ne ""} {
+      lassign $pin along name layer
+      lassign [bus_bit $name] bus bit
+    }
+    set close [expr {$pin eq "" || $bit eq ""}]
+    if {!$close && [llength $group]} {
+      set counts {}
+      foreach member $group {
+        dict incr counts [lindex [bus_bit [lindex $member 1]] 0]
+      }
+      if {![dict exists $counts $bus]} {
+        set complete 1
+        dict for {name count} $counts {
+          if {$count != [dict get $totals $name]} {
+            set complete 0
+          }
+        }
+        set close $complete
+      }
+    }
+    if {$close && [llength $group]} {
+      set buses {}
+      set layers {}
+      foreach member $group {
+        lassign $member member_along member_name member_layer
+        lassign [bus_bit $member_name] member_bus member_bit
+        dict lappend buses $member_bus [list $member_bit $member_along]
+        if {$member_layer ni $layers} {
+          lappend layers $member_layer
+        }
+      }
+      set names {}
+      set orders {}
+      dict for {member_bus members} $buses {
+        lappend names "${member_bus}\[[bit_ranges [lmap member $members {lindex $member 0}]]\]"
+        set worst [bit_order $members]
+        set order [expr {$worst == 0 ? "ascending" :
+          [expr {$worst <= 5 * $units ? "ascending within [microns $worst] um" : "mixed"}]}]
+        lappend orders [expr {[dict size $buses] > 1 ? "$member_bus $order" : $order}]
+      }
+      lappend rows [list [join $names ", "] [llength $group] [join [lsort $layers] ", "] \
+        [microns [lindex $group 0 0]] \
+        [expr {[llength $group] > 1 ? [microns [lindex $group end 0]] : "-"}] [join $orders "; "]]
+      set group {}
+    }
+    if {$pin eq ""} {
+      break
+    }
+    if {$bit eq ""} {
+      lappend rows [list $name 1 $layer [microns $along] - -]
+    } else {
+      lappend group $pin
+    }
+  }
+  return $rows
 }
 
 # ============================================================================
 # Table
 # ============================================================================
 
+# PIN_ORDER_RUN names the run of the DEF in the text.
+set source [expr {[info exists env(PIN_ORDER_RUN)] ? "the routed DEF of run $env(PIN_ORDER_RUN)"
+                  : "the routed DEF [file tail $def_file]"}]
 set titles {Pins Count Layers {First (um)} {Last (um)}}
-puts ".. Generated by scripts/pin_order.tcl from [file tail $def_file]"
+if {$summary} {
+  set titles {Pins Count Layers {First (um)} {Last (um)} {Bit order}}
+  puts ".. Generated by scripts/pin_order.tcl -summary (make pin-order) from $source"
+  puts ""
+  puts "One row for each group of bus pins between single pins, and one for each"
+  puts "single pin, from $source. Positions are the centres of the first"
+  puts "and last pin along the edge, in um. A bit order 'ascending within D um'"
+  puts "means that no bit lies more than D um before a lower bit of its bus."
+  puts "The Romblon-PSF Pin Order gives every pin."
+} else {
+  set titles {Pin Layer {Centre (um)}}
+  set heading "Romblon-PSF Pin Order"
+  set rule [string repeat = [string length $heading]]
+  puts ".. Generated by scripts/pin_order.tcl (make pin-order) from $source"
+  puts ""
+  puts $rule
+  puts $heading
+  puts $rule
+  puts ""
+  puts "Every pin of each edge in order, with its layer and the coordinate of its"
+  puts "centre along the edge, in um, from $source."
+}
 puts ""
 set order {west east south north}
 foreach key [lsort -command {apply {{a b} {
@@ -279,10 +305,10 @@ foreach key [lsort -command {apply {{a b} {
   set axis [expr {$side in {west east} ? "x" : "y"}]
   set direction [expr {$side in {west east} ? "south to north" : "west to east"}]
   set pins [lsort -integer -index 0 [dict get $edges $key]]
-  set rows [expr {$full ? [single_rows $pins] : [rows $pins]}]
+  set rows [expr {$summary ? [summary_rows $pins] : [single_rows $pins]}]
 
   set widths {}
-  foreach title $titles column {0 1 2 3 4} {
+  foreach title $titles column [lrange {0 1 2 3 4 5} 0 [expr {[llength $titles] - 1}]] {
     set width [string length $title]
     foreach row $rows {
       set width [expr {max($width, [string length [lindex $row $column]])}]
