@@ -21,8 +21,9 @@ the Romblon-PSF Interface Sheet. Section numbers cited below are those of the
 block specification, Romblon-PSF Frame Builder Slice, unless another document
 is named.
 
-The block passed the sign-off command in run r08, and release 1.0 waits on
-the timing model miss given in section 2. Its status is in the README.
+These notes go with release 1.0 of the block, signed off in run r09 with
+the release bars of the sign-off command. The routed database of r09 is
+equal to that of run r08, and figures below that name r08 hold for both.
 
 2 Hand-off Views
 ================
@@ -68,7 +69,7 @@ Read alone, the model makes hold at the block's outputs up to 27.4 ps (SS)
 and 13.2 ps (FF) more optimistic than flat timing (r08 database, own model
 check, before the early models existed). With both read, setup and hold
 at every compared port agree with flat timing of the routed block within
-1.9 ps (r08 database, own model check of ``make views-check``). Both
+1.9 ps (r09, own model check of ``make views-check``). Both
 models are written without the global OCV derates, which the chip applies
 to their arcs as to its own cells.
 The kit's flop and clock gate views must be read with the

@@ -21,7 +21,8 @@ r05a   see record           routed (trial)  -27.1     -77.9   -15.2     14      
 r05    3ee5498              ECO, sign-off   +25.5     0       +7.2      0           1      6,282 um2
 r06    989b1bb, a5b1324     ECO, sign-off   +13.6     0       +9.1      0           6      6,244 um2
 r07    d622e9a              ECO, sign-off   +7.8      0       +5.4      0           6      6,246 um2
-r08    ed91c39              ECO, sign-off   +4.4      0       +6.8        0           0      6,247 um2
+r08    ed91c39              ECO, sign-off   +4.4      0       +6.8      0           0      6,247 um2
+r09    b777dee              release         +4.4      0       +6.8      0           0      6,247 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -47,3 +48,8 @@ beyond the stock classes.
 r08 moved the M5 straps off the east edge, which cleared that DRC rule,
 and its ECO restarted a round in a new session after the router lost a
 pin's access point.
+
+r09 is the release run. It rebuilt the block from an empty build folder on
+a clean checkout with ``make release`` and repeated r08's database, with
+the early timing models added to the views. The sign-off run with the
+release bars and every own check passed.
