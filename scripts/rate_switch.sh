@@ -6,7 +6,6 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
 jobs=${RATE_SWITCH_JOBS:-2}
 simulator=${RATE_SWITCH_SIM:-verilator}
 
@@ -23,20 +22,14 @@ else
   out=${RATE_SWITCH_OUT:-$root/build/checks/rate_switch}
 fi
 
-fail() {
-  echo "RATE SWITCH FAIL: $1"
-  exit 1
-}
+check="RATE SWITCH"
+source "$root/scripts/common.sh"
 
 # ============================================================================
 # Tools and sources
 # ============================================================================
 
-for tool in iverilog vvp timeout awk; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
-version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\).*/\1/p' | head -n 1)
-[ "${version:-0}" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found ${version:-none}"
+need_tools iverilog vvp timeout awk
 case "$simulator" in
   verilator)
     command -v verilator > /dev/null || fail "verilator not found"
@@ -48,21 +41,9 @@ case "$simulator" in
 esac
 
 if [ -n "$netlist" ]; then
-  [ -f "$netlist" ] || fail "no netlist $netlist"
-  netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
-  if [ -n "$edit" ]; then
-    [ -f "$edit" ] || fail "no netlist edit $edit"
-    edit=$(cd "$(dirname "$edit")" && pwd)/$(basename "$edit")
-  fi
-  models=$flow_home/platforms/asap7/verilog/stdcell
-  cell_models=()
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    model=$(ls "$models"/asap7sc7p5t_${group}_RVT_*.v 2> /dev/null | head -n 1)
-    [ -n "$model" ] || fail "no $group cell models in $models"
-    cell_models+=("$model")
-  done
-  [ -f "$models/empty.v" ] || fail "no physical cell models in $models"
-  cell_models+=("$models/empty.v")
+  absolute_input netlist netlist
+  [ -z "$edit" ] || absolute_input "netlist edit" edit
+  find_cell_models
 else
   [ -d "$rtl" ] || fail "no RTL folder $rtl"
   rtl=$(cd "$rtl" && pwd)
@@ -92,32 +73,10 @@ if [ -n "$netlist" ]; then
     source_netlist=$out/netlist_edited.v
   fi
 
-  # The kit models are RVT only, so every cell is renamed to its RVT twin.
-  # A clock edge reaches all flops in one time step through zero-delay
-  # cells, in an order the simulator does not define, so each flop output
-  # is delayed by 20 ps. The new nets are implicit, because Icarus refuses
-  # a declaration after use.
-  awk '
-    BEGIN { print "`timescale 1ps/1ps" }
-    /^ [A-Za-z]/ { gsub(/_ASAP7_75t_(L|SL) /, "_ASAP7_75t_R ") }
-    /^ fakeregfile_128x64 / { sub(/fakeregfile_128x64 /, "fakeregfile_128x64_delayed ") }
-    /^ (SDFHx1|DFFASRHQNx1)_/ { flop = 1 }
-    flop && /\.QN\([^)]/ {
-      start = index($0, ".QN(") + 4
-      rest = substr($0, start)
-      net = substr(rest, 1, index(rest, ")") - 1)
-      count++
-      sub(/\.QN\([^)]*\)/, ".QN(flop_qn_" count ")")
-      delayed[count] = net
-    }
-    /\);$/ { flop = 0 }
-    /^endmodule/ {
-      for (i = 1; i <= count; i++) {
-        print " assign #20 " delayed[i] " = flop_qn_" i ";"
-      }
-    }
-    { print }
-  ' "$source_netlist" > "$out/netlist_sim.v" || fail "netlist not prepared"
+  # Flop outputs are delayed by 20 ps, and so are the SRAM read data
+  delay_flop_outputs "$source_netlist" 1ps/1ps '^ (SDFHx1|DFFASRHQNx1)_' 20 flop_qn_ \
+    | sed 's/^ fakeregfile_128x64 / fakeregfile_128x64_delayed /' > "$out/netlist_sim.v" \
+    || fail "netlist not prepared"
   delayed=$(grep -c '^ assign #20 ' "$out/netlist_sim.v")
   flops=$(grep -c -E '^ (SDFHx1|DFFASRHQNx1)_' "$out/netlist_sim.v")
   [ "$flops" -gt 0 ] && [ "$delayed" -eq "$flops" ] || fail "$delayed flop outputs delayed, $flops flops in the netlist"
@@ -125,7 +84,6 @@ if [ -n "$netlist" ]; then
   grep -q '(core_clk)' "$out/netlist_sim.v" || fail "no net core_clk at the multiplexer output"
   echo "$flops flop outputs delayed"
 
-  # SRAM read data are delayed the same way
   cat > "$out/sram_delayed.v" << 'EOF'
 `timescale 1ps/1ps
 module fakeregfile_128x64_delayed (
@@ -165,10 +123,8 @@ if [ "$simulator" = verilator ]; then
   simulate=("$out/obj/Vrate_switch_tb")
   run_limit=900
 else
-  iverilog -g2012 "${defines[@]}" -s rate_switch_tb -o "$out/rate_switch.vvp" \
-    "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1 \
-    || { grep -v -e 'sorry: ifnone' -e 'constant selects' "$out/build.log" | head -20; \
-         fail "build error, see $out/build.log"; }
+  icarus_build "$out/build.log" -g2012 "${defines[@]}" -s rate_switch_tb -o "$out/rate_switch.vvp" \
+    "${bench[@]}" "${design[@]}"
   simulate=(vvp -N "$out/rate_switch.vvp")
   run_limit=10800
 fi

@@ -25,66 +25,15 @@ module four_state_tb;
   localparam int BURST_COLUMNS = 24;
 
   // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
-
-  logic clk_a      = 1'b0;
-  logic clk_b      = 1'b0;
-  logic clk_otn    = 1'b0;
-  logic pclk       = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_otn_n  = 1'b1;
-  logic presetn    = 1'b1;
-
-  always #500 clk_a = ~clk_a;
-
-  initial begin
-    #137;
-    forever #640 clk_b = ~clk_b;
-  end
-
-  initial begin
-    #311;
-    forever begin
-      #555 clk_otn = 1'b1;
-      #556 clk_otn = 1'b0;
-    end
-  end
-
-  initial begin
-    #1700;
-    forever #2500 pclk = ~pclk;
-  end
-
-  // ==========================================================================
   // Device
   // ==========================================================================
 
-  logic         scan_clk  = 1'b0;
-  logic         otn_valid;
-  logic [511:0] otn_data;
-  logic [7:0]   otn_tag;
-  logic         mb_valid;
-  logic [511:0] mb_data;
-  logic [63:0]  mb_start;
-  logic         mb_credit;
-  logic         mb_rate_sel;
-  logic         mb_rate_ack;
-  logic         psel;
-  logic         penable;
-  logic         pwrite;
-  logic [11:0]  paddr;
-  logic [31:0]  pwdata;
-  logic [31:0]  prdata;
-  logic         pready;
-  logic         pslverr;
-  logic         irq;
-  logic         test_mode = 1'b0;
-  logic         scan_en   = 1'b0;
-  logic [15:0]  scan_in   = '0;
-  logic [15:0]  scan_out;
+  localparam logic RESET_START = 1'b1;
+  localparam bit   SCAN_BENCH  = 1'b0;
 
-  romblon_psf dut (.*);
+  real phase_a = 0.0, phase_b = 137.0, phase_otn = 311.0, phase_p = 1700.0;
+
+  `include "tb/romblon_psf_bench_dut.svh"
 
   // ==========================================================================
   // Output check
@@ -172,44 +121,12 @@ module four_state_tb;
   end
 
   // ==========================================================================
-  // APB
-  // ==========================================================================
-
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
-    @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= address;
-    pwdata  <= data;
-    @(posedge pclk);
-    penable <= 1'b1;
-    do begin
-      @(posedge pclk);
-    end while (pready !== 1'b1);
-    read_data = prdata;
-    psel    <= 1'b0;
-    penable <= 1'b0;
-  endtask
-
-  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     logic [31:0] data;
-
-    psel        = 1'b0;
-    penable     = 1'b0;
-    pwrite      = 1'b0;
-    paddr       = 12'd0;
-    pwdata      = 32'd0;
-    otn_valid   = 1'b0;
-    otn_data    = '0;
-    otn_tag     = 8'd0;
-    mb_credit   = 1'b0;
-    mb_rate_ack = 1'b0;
+    logic        error;
 
     #(RESET_AT);
     rst_core_n = 1'b0;
@@ -221,14 +138,14 @@ module four_state_tb;
     rst_core_n = 1'b1;
 
     // Start level of 8 words and the underflow event on irq
-    apb_access(1'b1, BUF_START, 32'd8, data);
-    apb_access(1'b1, IRQ_EN, 32'h1 << EV_UNDERFLOW, data);
-    apb_access(1'b1, CTRL, RUN, data);
+    apb_transfer(1'b1, BUF_START, 32'd8, data, error);
+    apb_transfer(1'b1, IRQ_EN, 32'h1 << EV_UNDERFLOW, data, error);
+    apb_transfer(1'b1, CTRL, RUN, data, error);
     burst_left = BURST_COLUMNS;
 
     // One read while the words leave
     wait (words > 0);
-    apb_access(1'b0, STATUS, 32'd0, data);
+    apb_transfer(1'b0, STATUS, 32'd0, data, error);
     reads++;
     $display("STATUS read %08h at %0.3f ns", data, $realtime / 1000.0);
 

@@ -14,10 +14,6 @@ module rate_switch_tb;
 
   string profiles_name = "reset";
   string plan          = "sweep";
-  int    offset_ps     = 137;
-
-  localparam int CLK_A_HALF = 500;
-  localparam int CLK_B_HALF = 640;
 
   // Shortest pulse allowed at the core clock multiplexer output
   localparam real SHORTEST_PULSE = 500.0;
@@ -49,68 +45,25 @@ module rate_switch_tb;
   endfunction
 
   // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  logic clk_a   = 1'b0;
-  logic clk_b   = 1'b0;
-  logic clk_otn = 1'b0;
-  logic pclk    = 1'b0;
-
-  always #(CLK_A_HALF) clk_a = ~clk_a;
-
-  // clk_b rises first at offset_ps + 640 ps
-  initial begin
-    void'($value$plusargs("offset_ps=%d", offset_ps));
-    #(offset_ps);
-    forever #(CLK_B_HALF) clk_b = ~clk_b;
-  end
-
-  initial begin
-    #311;
-    forever begin
-      #555 clk_otn = 1'b1;
-      #556 clk_otn = 1'b0;
-    end
-  end
-
-  initial begin
-    #1700;
-    forever #2500 pclk = ~pclk;
-  end
-
-  // ==========================================================================
   // Device
   // ==========================================================================
 
-  logic         scan_clk    = 1'b0;
-  logic         rst_core_n  = 1'b1;
-  logic         rst_otn_n   = 1'b1;
-  logic         presetn     = 1'b1;
-  logic         otn_valid   = 1'b0;
-  logic [511:0] otn_data    = '0;
-  logic [7:0]   otn_tag     = '0;
-  wire          mb_valid;
-  wire  [511:0] mb_data;
-  wire  [63:0]  mb_start;
-  logic         mb_credit   = 1'b0;
-  wire          mb_rate_sel;
-  logic         mb_rate_ack = 1'b0;
-  logic         psel        = 1'b0;
-  logic         penable     = 1'b0;
-  logic         pwrite      = 1'b0;
-  logic [11:0]  paddr       = '0;
-  logic [31:0]  pwdata      = '0;
-  wire  [31:0]  prdata;
-  wire          pready;
-  wire          pslverr;
-  wire          irq;
-  logic         test_mode   = 1'b0;
-  logic         scan_en     = 1'b0;
-  logic [15:0]  scan_in     = '0;
-  wire  [15:0]  scan_out;
+  // clk_b starts at time zero, so its offset is read in a declaration,
+  // ahead of every process
+  function automatic int offset_plusarg();
+    int offset_ps;
+    offset_ps = 137;
+    void'($value$plusargs("offset_ps=%d", offset_ps));
+    return offset_ps;
+  endfunction
 
-  romblon_psf dut (.*);
+  localparam logic RESET_START = 1'b1;
+  localparam bit   SCAN_BENCH  = 1'b0;
+
+  // clk_b rises first at the offset + 640 ps
+  real phase_a = 0.0, phase_b = offset_plusarg(), phase_otn = 311.0, phase_p = 1700.0;
+
+  `include "tb/romblon_psf_bench_dut.svh"
 
   // The multiplexer output has this name in the RTL and in the netlist
   wire core_clock = dut.core_clk;
@@ -652,29 +605,10 @@ module rate_switch_tb;
   // APB
   // ==========================================================================
 
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error);
-    @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= address;
-    pwdata  <= data;
-    @(posedge pclk);
-    penable <= 1'b1;
-    do begin
-      @(posedge pclk);
-    end while (pready !== 1'b1);
-    read_data = prdata;
-    error     = pslverr;
-    psel    <= 1'b0;
-    penable <= 1'b0;
-  endtask
-
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     logic        error;
-    apb_access(1'b1, address, data, ignored, error);
+    apb_transfer(1'b1, address, data, ignored, error);
     if (error !== 1'b0)
       fail($sformatf("write of %08h to %03h completed with pslverr", data, address));
   endtask
@@ -682,7 +616,7 @@ module rate_switch_tb;
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
     logic [31:0] data;
     logic        error;
-    apb_access(1'b0, address, 32'd0, data, error);
+    apb_transfer(1'b0, address, 32'd0, data, error);
     if (error !== 1'b0)
       fail($sformatf("read of %03h completed with pslverr", address));
     if ((data & mask) !== value)
@@ -860,7 +794,6 @@ module rate_switch_tb;
 
     void'($value$plusargs("profiles=%s", profiles_name));
     void'($value$plusargs("plan=%s", plan));
-    void'($value$plusargs("offset_ps=%d", offset_ps));
     profile[0] = reset_profile(1'b0);
     profile[1] = reset_profile(1'b1);
     shown      = profile[0];
@@ -869,9 +802,9 @@ module rate_switch_tb;
         (plan != "sweep" && plan != "streaming" && plan != "recovery"))
       fail($sformatf("unknown run +profiles=%s +plan=%s", profiles_name, plan));
 `ifdef NETLIST
-    $display("run: %s profiles, %s, clk_b offset %0d ps, netlist", profiles_name, plan, offset_ps);
+    $display("run: %s profiles, %s, clk_b offset %0d ps, netlist", profiles_name, plan, $rtoi(phase_b));
 `else
-    $display("run: %s profiles, %s, clk_b offset %0d ps, RTL", profiles_name, plan, offset_ps);
+    $display("run: %s profiles, %s, clk_b offset %0d ps, RTL", profiles_name, plan, $rtoi(phase_b));
 `endif
 
     // Watchdog at about twice the length of a passing run

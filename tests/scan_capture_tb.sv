@@ -13,13 +13,9 @@ module scan_capture_tb #(
   // Run settings
   // ==========================================================================
 
-  // scan_clk at 100 MHz as in the shift simulation. Clock taps are read a
-  // quarter period after the capture edge.
-  localparam int  CHAINS       = 16;
-  localparam int  MAX_PATTERNS = 8;
-  localparam int  LISTED       = 10;
-  localparam time PERIOD       = 10_000;
-  localparam time SAMPLE       = 2_500;
+  localparam int CHAINS       = 16;
+  localparam int MAX_PATTERNS = 8;
+  localparam int LISTED       = 10;
 
   string table_file;
   int    seed;
@@ -30,63 +26,10 @@ module scan_capture_tb #(
   // Device in test mode
   // ==========================================================================
 
-  logic                scan_clk = 1'b0;
-  logic                scan_en  = 1'b1;
-  logic [CHAINS-1:0]   scan_in  = '0;
-  wire  [CHAINS-1:0]   scan_out;
+  localparam logic RESET_START = 1'b1;
+  localparam bit   SCAN_BENCH  = 1'b1;
 
-  logic                otn_valid;
-  logic [511:0]        otn_data;
-  logic [7:0]          otn_tag;
-  logic                mb_credit;
-  logic                mb_rate_ack;
-  logic                psel;
-  logic                penable;
-  logic                pwrite;
-  logic [11:0]         paddr;
-  logic [31:0]         pwdata;
-
-  wire                 mb_valid;
-  wire  [511:0]        mb_data;
-  wire  [63:0]         mb_start;
-  wire                 mb_rate_sel;
-  wire  [31:0]         prdata;
-  wire                 pready;
-  wire                 pslverr;
-  wire                 irq;
-
-  romblon_psf dut (
-    .clk_a       (1'b0),
-    .clk_b       (1'b0),
-    .clk_otn     (1'b0),
-    .pclk        (1'b0),
-    .scan_clk    (scan_clk),
-    .rst_core_n  (1'b1),
-    .rst_otn_n   (1'b1),
-    .presetn     (1'b1),
-    .otn_valid   (otn_valid),
-    .otn_data    (otn_data),
-    .otn_tag     (otn_tag),
-    .mb_valid    (mb_valid),
-    .mb_data     (mb_data),
-    .mb_start    (mb_start),
-    .mb_credit   (mb_credit),
-    .mb_rate_sel (mb_rate_sel),
-    .mb_rate_ack (mb_rate_ack),
-    .psel        (psel),
-    .penable     (penable),
-    .pwrite      (pwrite),
-    .paddr       (paddr),
-    .pwdata      (pwdata),
-    .prdata      (prdata),
-    .pready      (pready),
-    .pslverr     (pslverr),
-    .irq         (irq),
-    .test_mode   (1'b1),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  `include "tb/romblon_psf_bench_dut.svh"
 
   // ==========================================================================
   // Capture table
@@ -217,17 +160,6 @@ module scan_capture_tb #(
   logic [FLOPS-1:0] unloaded [MAX_PATTERNS];
   int               longest;
 
-  task automatic shift_cycle(input logic [CHAINS-1:0] in_word,
-                             output logic [CHAINS-1:0] out_word);
-    scan_in = in_word;
-    #SAMPLE;
-    out_word = scan_out;
-    #(PERIOD / 2 - SAMPLE);
-    scan_clk = 1'b1;
-    #(PERIOD / 2);
-    scan_clk = 1'b0;
-  endtask
-
   // Loads pattern `load` while the captured state of pattern `load - 1`
   // comes out. The chains are shifted together for the longest length, so
   // shorter chains take filler bits first.
@@ -248,7 +180,7 @@ module scan_capture_tb #(
           end
         end
       end
-      shift_cycle(in_word, out_word);
+      scan_cycle(in_word, out_word);
       if (load > 0) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
           position = table_length[chain] - 1 - cycle;
@@ -309,18 +241,18 @@ module scan_capture_tb #(
     logic             value;
 
     scan_en = 1'b0;
-    #SAMPLE;
+    #(SCAN_SAMPLE);
     sample_taps();
     data_sample[pattern] = tap_data;
     state_sample[pattern] = tap_state;
     gate_sample = tap_gate;
     clock_low = tap_clock;
-    #(PERIOD / 2 - SAMPLE);
+    #(SCAN_PERIOD / 2 - SCAN_SAMPLE);
     scan_clk = 1'b1;
-    #SAMPLE;
+    #(SCAN_SAMPLE);
     sample_taps();
     clock_high = tap_clock;
-    #(PERIOD / 2 - SAMPLE);
+    #(SCAN_PERIOD / 2 - SCAN_SAMPLE);
     scan_clk = 1'b0;
     scan_en = 1'b1;
 

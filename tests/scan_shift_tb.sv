@@ -10,11 +10,7 @@ module scan_shift_tb;
   // Run settings
   // ==========================================================================
 
-  // scan_clk at 100 MHz. Inputs change at the start of a cycle, outputs are
-  // sampled a quarter period later and the flops are clocked at half period.
-  localparam int  CHAINS = 16;
-  localparam time PERIOD = 10_000;
-  localparam time SAMPLE = 2_500;
+  localparam int CHAINS = 16;
 
   // Outputs are checked over at least this many cycles on every chain
   localparam int CHECKED = 128;
@@ -26,51 +22,10 @@ module scan_shift_tb;
   // Device in SHIFT
   // ==========================================================================
 
-  logic                scan_clk = 1'b0;
-  logic [CHAINS-1:0]   scan_in  = '0;
-  wire  [CHAINS-1:0]   scan_out;
+  localparam logic RESET_START = 1'b1;
+  localparam bit   SCAN_BENCH  = 1'b1;
 
-  wire                 mb_valid;
-  wire  [511:0]        mb_data;
-  wire  [63:0]         mb_start;
-  wire                 mb_rate_sel;
-  wire  [31:0]         prdata;
-  wire                 pready;
-  wire                 pslverr;
-  wire                 irq;
-
-  romblon_psf dut (
-    .clk_a       (1'b0),
-    .clk_b       (1'b0),
-    .clk_otn     (1'b0),
-    .pclk        (1'b0),
-    .scan_clk    (scan_clk),
-    .rst_core_n  (1'b1),
-    .rst_otn_n   (1'b1),
-    .presetn     (1'b1),
-    .otn_valid   (1'b0),
-    .otn_data    (512'd0),
-    .otn_tag     (8'd0),
-    .mb_valid    (mb_valid),
-    .mb_data     (mb_data),
-    .mb_start    (mb_start),
-    .mb_credit   (1'b0),
-    .mb_rate_sel (mb_rate_sel),
-    .mb_rate_ack (1'b0),
-    .psel        (1'b0),
-    .penable     (1'b0),
-    .pwrite      (1'b0),
-    .paddr       (12'd0),
-    .pwdata      (32'd0),
-    .prdata      (prdata),
-    .pready      (pready),
-    .pslverr     (pslverr),
-    .irq         (irq),
-    .test_mode   (1'b1),
-    .scan_en     (1'b1),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  `include "tb/romblon_psf_bench_dut.svh"
 
   // ==========================================================================
   // Chain table of the database
@@ -149,14 +104,10 @@ module scan_shift_tb;
   // ==========================================================================
 
   task automatic shift();
+    logic [CHAINS-1:0] word;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      scan_in = pattern[cycle];
-      #SAMPLE;
-      observed[cycle] = scan_out;
-      #(PERIOD / 2 - SAMPLE);
-      scan_clk = 1'b1;
-      #(PERIOD / 2);
-      scan_clk = 1'b0;
+      scan_cycle(pattern[cycle], word);
+      observed[cycle] = word;
     end
   endtask
 

@@ -42,7 +42,9 @@ limit catches.
 | Views | `views/` (LEF, and Liberty, early Liberty and SDC for each mode and corner), equal to the ones that r09 built |
 | Layout | the picture above, of the r09 database |
 
-The commits after b777dee change documents only.
+The commits after b777dee change documents and the benches' shared code
+only. The benches were run again after that change with equal results, as
+the open items say.
 
 ## Targets and results
 
@@ -138,11 +140,11 @@ an empty HOME, at low priority beside that run.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates, clock multiplexers and synchronizers behind wrappers |
 | `models/` | The project's simulation model of `fakeregfile_128x64` |
-| `tb/` | Reference model and self-checking top-level testbench |
+| `tb/` | Reference model, self-checking top-level testbench, and the register package and device include that the own benches share |
 | `tests/` | The project's own rate-switch, four-state, scan shift and scan capture benches, and bad inputs for its checks in `tests/cases/` |
 | `constraints/` | SDC for FUNC_HI, FUNC_LO, SHIFT and CAPTURE, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, from the floorplan to the ECO and the hand-off views |
-| `scripts/` | Floorplan, scan shift, scan capture, clock latency, SLVT share and view checks, rate-switch and four-state runners, and the generators of the supply feed points and the pin order |
+| `scripts/` | Floorplan, scan shift, scan capture, clock latency, SLVT share and view checks, rate-switch and four-state runners with their shared steps (`scripts/common.sh`), and the generators of the supply feed points and the pin order |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface sheet, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
