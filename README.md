@@ -43,8 +43,11 @@ limit catches.
 | Layout | the picture above, of the r09 database |
 
 The commits after b777dee change documents and the benches' shared code
-only. The benches were run again after that change with equal results, as
-the open items say.
+only, not the RTL, constraints, flow or views. After the bench change, CI,
+the rate switch on the RTL and on the r09 netlist, four-state, scan shift,
+scan capture and `signoff` design, bench, coverage and mutants were run
+again, each with the same results as in r09 (the netlist run's logs equal
+r09's but for the line number of `$finish`).
 
 ## Targets and results
 
@@ -131,8 +134,8 @@ database from an empty folder. On this machine's 15 cores, `make release`
 took 108 minutes from an empty build folder: 74 to the views, then 24 in
 `signoff` with the own checks beside it, of which the rate switch on the
 netlist ended last (run r09, with a CI run sharing the machine for part of
-it). `make ci` took 15.8 minutes on a clean clone of commit b777dee with
-an empty HOME, at low priority beside that run.
+it). `make ci` took 18.2 minutes on a clean clone of commit 22b00aa with
+an empty HOME, beside a netlist simulation.
 
 ## Layout of the repository
 
