@@ -172,16 +172,19 @@ Cycle  psel  penable  pwrite  paddr  pready   Result
 
 ``pready`` is 0 while the APB logic is in reset, so an access started then
 waits until the reset ends. An access to an address that is not in the map
-below completes with ``pslverr`` high, reads 0 and changes nothing. A CTRL
+below completes with ``pslverr`` high, reads 0 and changes nothing. In
+release 1.0 this includes 0x04C. From release 1.1, 0x04C holds IRQ_STATUS and
+0x050 is the lowest unmapped offset. A CTRL
 write that breaks a programming rule (section 4.3) completes with
 ``pslverr`` high, leaves CTRL unchanged and sets PROG_ERR.
 
 4.2 Register map
 ----------------
 
-Every field of the register map is given below. Registers are 32 bits wide,
-and bits not listed are reserved and read 0. The meaning of each field is that
-of section 4.2, and the programming rules are those of section 4.3.
+Every field of the register map of release 1.1 is given below. Release 1.0
+has the same map without IRQ_STATUS. Registers are 32 bits wide, and bits not
+listed are reserved and read 0. The meaning of each field is that of
+sections 4.2 and 4.5, and the programming rules are those of section 4.3.
 
 =======  ==============  =======  ============  ======  =============
 Offset   Register        Bits     Field         Access  Reset
@@ -216,6 +219,12 @@ Offset   Register        Bits     Field         Access  Reset
 0x040    TAG_ERR_COUNT   15:0     count         RO      0
 0x044    OVF_COUNT       15:0     count         RO      0
 0x048    SF_COUNT        15:0     count         RO      0
+0x04C    IRQ_STATUS      0        TAG_ERR       RO      0
+0x04C    IRQ_STATUS      1        OVERFLOW      RO      0
+0x04C    IRQ_STATUS      2        UNDERFLOW     RO      0
+0x04C    IRQ_STATUS      3        CREDIT_OVF    RO      0
+0x04C    IRQ_STATUS      4        PROG_ERR      RO      0
+0x04C    IRQ_STATUS      5        SWITCH_DONE   RO      0
 =======  ==============  =======  ============  ======  =============
 
 The alignment word is sent with ALIGN[0] first. The profile registers,
@@ -233,6 +242,23 @@ OVF_COUNT, the core for SF_COUNT), wrap modulo 65,536, and reach their
 register within 24 ``pclk`` cycles of their last change. TAG_ERR and
 OVERFLOW are set when a new copy differs from the previous one, and the first
 copy after ``presetn`` only loads the register.
+
+4.4 Interrupt status
+--------------------
+
+In release 1.1, each bit 5:0 of IRQ_STATUS reads as the EVENTS bit of the
+same position AND its IRQ_EN bit, and bits 31:6 read 0. A write to it
+completes with ``pslverr`` low and changes no register. ``irq`` is the
+registered OR of the same six terms, so it rises on the ``pclk`` edge after
+the edge that sets an enabled event, and falls on the edge after the one that
+clears or disables the last of them.
+
+A read completes with the register as it stood in the ``pclk`` cycle before
+the one in which the access completes, which without wait states is the
+setup phase. In the write and read example of the access timing above, a read
+of IRQ_STATUS in cycles 3 and 4 returns its value in cycle 3, after the write
+to register A has taken effect. An event set on the edge that ends cycle 3,
+or later, is returned by the next read.
 
 5 Ingress
 =========
@@ -379,8 +405,9 @@ resets its own credit state with ``rst_core_n``.
 9 Concurrent Requests
 =====================
 
-The outcome wherever two requests meet on one register or resource is given
-below.
+The outcome wherever two requests meet on one register or resource in
+release 1.1 is given below. The rows marked 1.1 are new in that release, and
+the others hold for release 1.0 as well.
 
 =========================================  ======================================================
 Case                                       Outcome
@@ -402,6 +429,12 @@ Event set and cleared in one ``pclk``      the event stays set
 cycle
 Buffer word written and read near one      the core reads a word only once its write pointer has
 time                                       passed the synchronizer, so it reads whole words
+Event set near an IRQ_STATUS read (1.1)    returned if set before the edge that ends the setup
+                                           phase, otherwise returned by the next read
+EVENTS clear, then IRQ_STATUS read (1.1)   back to back, the cleared bit reads 0
+IRQ_STATUS read, then EVENTS clear (1.1)   back to back, the read returns the bit still set
+IRQ_EN write, then IRQ_STATUS read (1.1)   back to back, the read uses the new enables
+IRQ_STATUS read, then IRQ_EN write (1.1)   back to back, the read uses the old enables
 =========================================  ======================================================
 
 10 Top-Level Data

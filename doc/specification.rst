@@ -186,31 +186,36 @@ whole word.
 4.1 Register map
 ----------------
 
-The registers are listed below.
+The registers are listed below with the release that added each.
 
-=======  ==============  ======  ===============  ====================================
-Offset   Name            Access  Reset            Function
-=======  ==============  ======  ===============  ====================================
-0x000    CTRL            RW      0x0000_0000      RUN, RATE_SEL
-0x004    STATUS          RO      0x0000_0000      RUNNING, ACTIVE_SEL, SWITCHING
-0x008    EVENTS          W1C     0x0000_0000      sticky event flags
-0x00C    IRQ_EN          RW      0x0000_0000      interrupt enable per event
-0x010    ALIGN_LO        RW      0x2828_5AA5      alignment word bits 31:0
-0x014    ALIGN_HI        RW      0xF6F6_F628      alignment word bits 63:32
-0x018    BUF_START       RW      0x0000_0040      buffer start level, 1 to 128 words
-0x01C    CREDIT_MAX      RW      0x0000_0010      matcher credits, 1 to 31
-0x020    HI_BLOCK        RW      0x0000_0800      HI profile k in bits
-0x024    HI_BLOCKS       RW      0x0000_0019      HI profile M
-0x028    HI_PAD          RW      0x0010_0168      HI PAD_BASE [10:0], PAD_REM [25:16]
-0x02C    HI_RATE_ID      RW      0x0000_00C4      HI rate ID [7:0]
-0x030    LO_BLOCK        RW      0x0000_0208      LO profile k in bits
-0x034    LO_BLOCKS       RW      0x0000_0040      LO profile M
-0x038    LO_PAD          RW      0x0012_006C      LO PAD_BASE [10:0], PAD_REM [25:16]
-0x03C    LO_RATE_ID      RW      0x0000_00C3      LO rate ID [7:0]
-0x040    TAG_ERR_COUNT   RO      0x0000_0000      tag errors [15:0]
-0x044    OVF_COUNT       RO      0x0000_0000      dropped columns [15:0]
-0x048    SF_COUNT        RO      0x0000_0000      superframes sent [15:0]
-=======  ==============  ======  ===============  ====================================
+=======  ==============  ======  ===============  ====================================  =======
+Offset   Name            Access  Reset            Function                              Release
+=======  ==============  ======  ===============  ====================================  =======
+0x000    CTRL            RW      0x0000_0000      RUN, RATE_SEL                         1.0
+0x004    STATUS          RO      0x0000_0000      RUNNING, ACTIVE_SEL, SWITCHING        1.0
+0x008    EVENTS          W1C     0x0000_0000      sticky event flags                    1.0
+0x00C    IRQ_EN          RW      0x0000_0000      interrupt enable per event            1.0
+0x010    ALIGN_LO        RW      0x2828_5AA5      alignment word bits 31:0              1.0
+0x014    ALIGN_HI        RW      0xF6F6_F628      alignment word bits 63:32             1.0
+0x018    BUF_START       RW      0x0000_0040      buffer start level, 1 to 128 words    1.0
+0x01C    CREDIT_MAX      RW      0x0000_0010      matcher credits, 1 to 31              1.0
+0x020    HI_BLOCK        RW      0x0000_0800      HI profile k in bits                  1.0
+0x024    HI_BLOCKS       RW      0x0000_0019      HI profile M                          1.0
+0x028    HI_PAD          RW      0x0010_0168      HI PAD_BASE [10:0], PAD_REM [25:16]   1.0
+0x02C    HI_RATE_ID      RW      0x0000_00C4      HI rate ID [7:0]                      1.0
+0x030    LO_BLOCK        RW      0x0000_0208      LO profile k in bits                  1.0
+0x034    LO_BLOCKS       RW      0x0000_0040      LO profile M                          1.0
+0x038    LO_PAD          RW      0x0012_006C      LO PAD_BASE [10:0], PAD_REM [25:16]   1.0
+0x03C    LO_RATE_ID      RW      0x0000_00C3      LO rate ID [7:0]                      1.0
+0x040    TAG_ERR_COUNT   RO      0x0000_0000      tag errors [15:0]                     1.0
+0x044    OVF_COUNT       RO      0x0000_0000      dropped columns [15:0]                1.0
+0x048    SF_COUNT        RO      0x0000_0000      superframes sent [15:0]               1.0
+0x04C    IRQ_STATUS      RO      0x0000_0000      enabled events (section 4.5)          1.1
+=======  ==============  ======  ===============  ====================================  =======
+
+In release 1.0 the map ends at SF_COUNT, so an access to 0x04C completes
+with ``pslverr`` high. From release 1.1 the map ends at IRQ_STATUS, and
+0x050 is the lowest unmapped offset.
 
 4.2 Fields
 ----------
@@ -273,6 +278,37 @@ request and acknowledge handshake, and the register shows a new count within
 24 ``pclk`` cycles of its last change. TAG_ERR and OVERFLOW are set when a
 copy brings a count that differs from the previous copy. The first copy after
 ``presetn`` only loads the register.
+
+4.5 Interrupt status
+--------------------
+
+IRQ_STATUS is added in release 1.1 and shows which events drive ``irq``.
+Each of its bits 5:0 is the EVENTS bit of the same position AND the IRQ_EN
+bit of that position, as the table below gives. It is read-only, so a write
+completes with ``pslverr`` low and changes no register. ``irq`` is the OR of
+the same six terms, registered, so it rises on the ``pclk`` edge after the
+edge that sets an enabled event.
+
+=====  ===========  ==================================
+Bit    Name         Reads
+=====  ===========  ==================================
+0      TAG_ERR      EVENTS[0] AND IRQ_EN[0]
+1      OVERFLOW     EVENTS[1] AND IRQ_EN[1]
+2      UNDERFLOW    EVENTS[2] AND IRQ_EN[2]
+3      CREDIT_OVF   EVENTS[3] AND IRQ_EN[3]
+4      PROG_ERR     EVENTS[4] AND IRQ_EN[4]
+5      SWITCH_DONE  EVENTS[5] AND IRQ_EN[5]
+31:6   reserved     0
+=====  ===========  ==================================
+
+The read data of every register are registered on each ``pclk`` edge while
+``psel`` is high, and the access completes with the value taken on the edge
+before the one that completes it. Without wait states that is the edge that
+ends the setup phase. A read of IRQ_STATUS therefore returns an event set on
+an earlier edge and leaves out one set on that edge or later, which the next
+read returns. A write completes on the edge that ends its access phase, so
+a read that follows it back to back, with no idle cycle, sees its effect
+(section 8).
 
 5 Operation
 ===========
@@ -443,8 +479,9 @@ cycle with ``pready`` high completes.
 8 Concurrent Requests
 =====================
 
-The outcomes where requests meet on one register or resource are listed
-below.
+The outcomes where requests meet on one register or resource in release 1.1
+are listed below. The rows marked 1.1 are new in that release, and the
+others hold for release 1.0 as well.
 
 ============================================  ================================================
 Case                                          Outcome
@@ -457,6 +494,12 @@ buffer word written and read near one time    a word is read only after its writ
                                               has passed the synchronizer, never partly
 credit at CREDIT_MAX                          dropped, CREDIT_OVF set
 RUN write during a switch                     accepted, and RUN acts once the switch completes
+event set near an IRQ_STATUS read (1.1)       returned if set before the edge that ends the
+                                              setup phase, otherwise returned by the next read
+EVENTS clear, then IRQ_STATUS read (1.1)      back to back, the cleared bit reads 0
+IRQ_STATUS read, then EVENTS clear (1.1)      back to back, the read returns the bit still set
+IRQ_EN write, then IRQ_STATUS read (1.1)      back to back, the read uses the new enables
+IRQ_STATUS read, then IRQ_EN write (1.1)      back to back, the read uses the old enables
 ============================================  ================================================
 
 9 Clocks and Modes
@@ -1039,3 +1082,7 @@ The RTL and the SRAM model are frozen at commit c9c5fcd. From then on an RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit, and line and branch coverage runs in CI with every
 change. The first full pass (run r05) called for no RTL change.
+
+Release 1.1 adds IRQ_STATUS (section 4.5) as a functional ECO. The frozen
+RTL and testbench of release 1.0 stay as they are, and the RTL and testbench
+changes are kept as patches in ``eco/`` that are applied to a copy.
