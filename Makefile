@@ -10,6 +10,7 @@ JOBS    ?= 6
 
 include flow/flow.mk
 include flow/route.mk
+include flow/eco.mk
 
 .PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share \
   rate-switch-netlist signoff signoff-run release clean
@@ -40,7 +41,7 @@ own-checks:
 # Continuous integration
 # ============================================================================
 
-ci: function place early floorplan-check own-checks
+ci: function place early floorplan-check own-checks eco-function
 
 # ============================================================================
 # Own checks on the routed database
@@ -70,7 +71,7 @@ rate-switch-netlist: $(FINAL_NETLIST)
 # Sign-off
 # ============================================================================
 
-# The full sign-off run on the database after the ECO and every own check,
+# The full sign-off run on the database after the timing ECO and every own check,
 # side by side, SIGNOFF_PARALLEL at a time, longest first. Each one runs
 # even when another fails, and the target fails if any did.
 # RECORD=--record renews runs/signoff.csv, the figures that sign-off's
@@ -82,9 +83,14 @@ SIGNOFF_PARALLEL ?= 3
 RECORD ?=
 RELEASE ?=
 
+# Release 1.1 follows: its ECO and views are built beside the sign-off of
+# 1.0, and then signed off with their own checks.
 signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png views
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
-	  signoff-run $(SIGNOFF_OWN) || { echo "SIGNOFF TARGET FAILED: see the errors above"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $$(($(SIGNOFF_PARALLEL) + 1)) --output-sync=target \
+	  eco-build signoff-run $(SIGNOFF_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	[ $$status = 0 ] || { echo "SIGNOFF TARGET FAILED: see the errors above"; exit 1; }
 
 signoff-run:
 	$(SIGNOFF) -j $(JOBS) $(RECORD) $(RELEASE) --out build/signoff/$(DESIGN)
