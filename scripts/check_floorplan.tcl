@@ -99,10 +99,13 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $inside] == 0}] notch_cells "[llength $inside] instances in the notch [lrange $inside 0 4]"
 
-# Only taps and endcaps within the keep-out along the notch walls
+# Only taps and endcaps within the keep-out along the notch walls, and in
+# a routed database the fill and decap cells, which go in once the wall
+# blockages are taken out for row fill
 set near_wall {}
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![$inst isPlaced] || [string match TAPCELL* $master] || [regexp {^(FILLER|DECAP)} $master]} {
     continue
   }
   set box [$inst getBBox]
