@@ -79,18 +79,16 @@ rate-switch-netlist: $(FINAL_NETLIST)
 # (make release).
 SIGNOFF_OWN = rate-switch-netlist views-check own-checks scan-shift scan-capture \
   floorplan-check clock-latency slvt-share
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 4
 RECORD ?=
 RELEASE ?=
 
-# Release 1.1 follows: its ECO and views are built beside the sign-off of
-# 1.0, and then signed off with their own checks.
+# Release 1.1 is signed off in the same run: its ECO and views are built
+# as one job, and its sign-off run and own checks follow as slots free up.
 signoff: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png views
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j $$(($(SIGNOFF_PARALLEL) + 1)) --output-sync=target \
-	  eco-build signoff-run $(SIGNOFF_OWN) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	[ $$status = 0 ] || { echo "SIGNOFF TARGET FAILED: see the errors above"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
+	  signoff-run eco-signoff-run $(SIGNOFF_OWN) $(ECO_OWN) \
+	  || { echo "SIGNOFF TARGET FAILED: see the errors above"; exit 1; }
 
 signoff-run:
 	$(SIGNOFF) -j $(JOBS) $(RECORD) $(RELEASE) --out build/signoff/$(DESIGN)
@@ -99,4 +97,4 @@ release:
 	$(MAKE) --no-print-directory signoff RELEASE=--release
 
 clean:
-	rm -rf build/$(DESIGN) build/signoff build/checks
+	rm -rf build/$(DESIGN) build/signoff build/checks $(ECO_BUILD) $(ECO_SOURCE) build/checks_1_1

@@ -134,7 +134,9 @@ eco-slvt-share:
 # Sign-off of release 1.1
 # ============================================================================
 
-eco-signoff: eco-build
+$(ECO_OWN) eco-signoff-run: eco-build
+
+eco-signoff:
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
 	  eco-signoff-run $(ECO_OWN) || { echo "SIGNOFF TARGET FAILED (release 1.1): see the errors above"; exit 1; }
 
