@@ -21,9 +21,14 @@ the Romblon-PSF Interface Sheet. Section numbers cited below are those of the
 block specification, Romblon-PSF Frame Builder Slice, unless another document
 is named.
 
-These notes go with release 1.0 of the block, signed off in run r09 with
-the release bars of the sign-off command. The routed database of r09 is
-equal to that of run r08, and figures below that name r08 hold for both.
+These notes go with release 1.1 of the block, which adds the IRQ_STATUS
+register to release 1.0 as a functional ECO on the routed 1.0 database.
+Section 10 gives what changed between the releases. Release 1.0 was signed
+off in run r09 with the release bars of the sign-off command. The routed
+database of r09 is equal to that of run r08, and figures below that name
+r08 hold for both. Release 1.1 was signed off in run r11 with the release
+bars, which repeated the ECO database of run r10, and figures that name
+r10 hold for both.
 
 2 Hand-off Views
 ================
@@ -305,3 +310,95 @@ Block power and the SRAM share of it        SRAM power model, plus 1.5 mW per
 Static IR drop on both rails                taken at that power, so
                                             pessimistic
 ==========================================  ===================================
+
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 adds IRQ_STATUS at APB offset 0x04C, read-only, whose bits 5:0
+read EVENTS AND IRQ_EN (Romblon-PSF Frame Builder Slice, section 4.5). A
+read of 0x04C completes with ``pslverr`` low, where release 1.0 answers it
+as unmapped. ``irq`` and every other port, register and protocol are those
+of release 1.0.
+
+The change was made on the routed 1.0 database. The read data bits 5:0 and
+the unmapped-address flag of the APB registers take new fan-in cones from
+the synthesis of the patched RTL, the gates of their old cones that were
+left without loads are removed, and the new paths get their own hold
+buffers. The cells and nets of the change are listed below (run r10).
+
+=========================================  =====================================
+Item                                       Release 1.1 against 1.0
+=========================================  =====================================
+Registers with a new next state            ``u_apb_regs.prdata[5:0]``,
+                                           ``u_apb_regs.unmapped_q``
+Cells added                                188 (174 logic gates, 14 hold
+                                           buffers), all in the APB register
+                                           area of the south leg
+Cells removed                              88 gates of the old cones
+Cells resized or moved                     none
+Nets routed again                          455 (188 new, 88 removed, 179 with
+                                           new wiring, none of them clocks)
+Flip-flops, scan chains, clock tree        unchanged
+Pins, pin order, outline                   unchanged
+=========================================  =====================================
+
+The block has no spare cells, so the ECO places its new cells on free
+sites and is not metal-only. A metal-only version of such a change would
+need spare gates placed with the block (a few tens of NAND, NOR,
+AND-OR and inverter cells and a few hold buffers near the APB registers,
+inputs tied, left out of the tree and the repairs), so that the new cones
+could be built from them by rewiring M1 and above, with the base layers of
+1.0 kept.
+
+10.2 Views
+----------
+
+The views of release 1.1 are in ``views/1.1/`` beside those of 1.0 in
+``views/``, and the Makefile builds them with ``make eco-views``. The LEF is
+identical to that of 1.0 but for its header line. The SDC views differ in
+the clock arrivals listed at their head and in the port delays counted from
+them, by up to 1.6 ps.
+
+The Liberty arcs of the APB inputs moved, because the new decode cone and
+its hold buffers lie on their paths. The arcs that moved by more than
+0.5 ps at either corner are listed below as the largest change, 1.1 less
+1.0, over the bits of each port and the functional modes (r09 and r10
+models). A positive setup or hold change asks more of the chip, and a
+positive clock-to-output change is a later output. SHIFT and CAPTURE moved
+alike against ``scan_clk``.
+
+=============================  =================  ============  ============
+Arc                            Check              SS (ps)       FF (ps)
+=============================  =================  ============  ============
+``paddr`` to ``pclk``          setup              +103.5        +23.6
+``paddr`` to ``pclk``          hold               -27.7         -18.3
+``psel`` to ``pclk``           setup              +2.7          +1.6
+``psel`` to ``pclk``           hold               -50.9         -23.9
+``pwdata`` to ``pclk``         setup, hold        -4.0, +2.8    -2.4, +2.0
+``pwrite`` to ``pclk``         setup, hold        -2.0, +2.9    -0.6, -3.9
+``penable`` to ``pclk``        setup, hold        -2.3, +2.1    -1.0, +0.9
+``pslverr`` from ``pclk``      clock to output    -2.4          -1.1
+``prdata`` from ``pclk``       clock to output    +1.3          +0.6
+``scan_out`` from the core     clock to output    +2.5          +1.3
+``mb_rate_ack``, ``mb_valid``  setup, hold, out   up to 0.6     below 0.5
+=============================  =================  ============  ============
+
+The setup of ``paddr`` takes 103.5 ps more of the 3 ns that its 2.0 ns
+budget leaves in the 5 ns ``pclk`` period, and the 1.1 sign-off passes
+every port budget. These figures come from a comparison of the committed
+Liberty files of both releases, made once for these notes with a short
+script that is not part of the project.
+
+10.3 Sign-off
+-------------
+
+Release 1.1 has its own sign-off configuration,
+``signoff/romblon_psf_1_1.toml``, with the same limits as 1.0, a frozen
+table that keeps the ports, pins, pin order, outline, clock tree and
+placement of the 1.0 database, and goals on the cells added and the nets
+routed again. Setup, hold, skew, IR drop and power moved by less than
+0.7 ps, 0.01 percentage points and 3 uW (runs/r10_eco_irq_status.rst).
+

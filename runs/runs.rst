@@ -23,6 +23,8 @@ r06    989b1bb, a5b1324     ECO, sign-off   +13.6     0       +9.1      0       
 r07    d622e9a              ECO, sign-off   +7.8      0       +5.4      0           6      6,246 um2
 r08    ed91c39              ECO, sign-off   +4.4      0       +6.8      0           0      6,247 um2
 r09    b777dee              release         +4.4      0       +6.8      0           0      6,247 um2
+r10    ad3f17e              ECO 1.1         +4.4      0       +6.8      0           0      6,255 um2
+r11    5b7709d              release 1.1     +4.4      0       +6.8      0           0      6,255 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -53,3 +55,14 @@ r09 is the release run. It rebuilt the block from an empty build folder on
 a clean checkout with ``make release`` and repeated r08's database, with
 the early timing models added to the views. The sign-off run with the
 release bars and every own check passed.
+
+r10 made release 1.1's functional ECO on the r09 database: a proof of
+which registers the IRQ_STATUS patch changes, a copy of their fan-in cones
+into the routed database, and an incremental route. Its sign-off passed
+with a frozen table against release 1.0. No slack or clock figure moved by
+more than 0.6 ps, and power by 3 uW.
+
+r11 is the release run of 1.1. It rebuilt release 1.0 from an empty build
+folder on a clean checkout with ``make release``, repeated r09's database
+and r10's ECO, and both sign-off runs with the release bars and every own
+check passed.
