@@ -11,7 +11,7 @@ JOBS    ?= 6
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: all ci function early own-checks scan-shift scan-capture clock-latency slvt-share \
+.PHONY: all ci function early own-checks rate-switch four-state scan-shift scan-capture clock-latency slvt-share \
   hold-cells leakage floorplan-check-final scan-cases spare-places rate-switch-netlist signoff signoff-run release clean
 
 all: place
@@ -32,15 +32,24 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb -j $(JOBS) --out build/signoff/early
 
-own-checks:
+own-checks: rate-switch four-state
+
+rate-switch:
 	scripts/rate_switch.sh
+
+four-state:
 	scripts/four_state.sh
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: function place early floorplan-check own-checks
+# Six steps, each one TAP test of tests/ci/ that runs one of the targets
+# function, place, early, floorplan-check, rate-switch and four-state. prove
+# runs all six even when one fails, prints each step's output and closes on
+# its count of passed and failed steps.
+ci:
+	prove -v --timer --exec bash tests/ci/*.t
 
 # ============================================================================
 # Own checks on the routed database

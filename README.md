@@ -102,14 +102,14 @@ The project needs these installed tools and nothing else:
   and Yosys (with `read_slang`), and the ASAP7 platform it carries.
 - Verilator 5 and Icarus Verilog 13 (`iverilog` on the PATH, not the 12.0 in
   `/usr/bin`).
-- KLayout, GNU make, GNU patch (for the project's fault cases) and
-  Python 3.
+- KLayout, GNU make, GNU patch (for the project's fault cases),
+  Python 3 and Perl's `prove` (the test harness of `make ci`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: `signoff` lock, design, bench, coverage and mutants; the flow through placement, which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating supply; `signoff --early` on the placed database; the floorplan check; the rate-switch and four-state simulations |
+| `make ci` | The test command of CI, six TAP steps under `prove` (`tests/ci/`), each run even when another fails: `signoff` lock, design, bench, coverage and mutants; the flow through placement, which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating supply; `signoff --early` on the placed database; the floorplan check; the rate-switch and four-state simulations |
 | `make place` | Synthesis and the placement stages into `build/romblon_psf/` |
 | `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, and the final database with its GDS, DEF, netlist, SPEF and SDC |
 | `make eco` | The ECO on the routed database, which is the database signed off |
