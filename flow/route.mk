@@ -211,7 +211,7 @@ pin-order: $(FLOW_BUILD)/$(VIEWS_STAGE).odb
 VIEWS_PREVIOUS ?= views/1.1
 
 views-compare: views
-	python3 scripts/compare_views.py $(VIEWS_PREVIOUS) $(VIEWS_DIR) --early
+	python3 scripts/compare_views.py $(VIEWS_PREVIOUS) $(VIEWS_DIR) --early --moved scan_in,scan_out
 	python3 scripts/compare_views.py $(VIEWS_PREVIOUS) $(VIEWS_DIR) --modes SHIFT,CAPTURE
 
 views-compare-cases:

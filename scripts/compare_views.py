@@ -368,8 +368,9 @@ def arc_name(key):
     return text
 
 
-def compare(old_dir, new_dir, modes, early, threshold):
+def compare(old_dir, new_dir, modes, early, threshold, moved_ports=()):
     problems = []
+    changed_clocks = {}
     suffixes = [""] + (["_early"] if early else [])
     names = [f"{DESIGN}_{mode}_{corner}{suffix}.lib"
              for mode in modes for corner, _ in CORNERS for suffix in suffixes]
@@ -430,9 +431,30 @@ def compare(old_dir, new_dir, modes, early, threshold):
                     if old["pins"][pin] != new["pins"][pin]:
                         problems.append(f"{name}: pin {pin} is {old['pins'][pin] or 'without direction'} in {old_dir}, "
                                         f"{new['pins'][pin] or 'without direction'} in {new_dir}")
-                for key in sorted(set(old["tables"]) - set(new["tables"])):
+                old_only = set(old["tables"]) - set(new["tables"])
+                new_only = set(new["tables"]) - set(old["tables"])
+
+                # Arcs of the listed ports that changed their related clock
+                # are paired by pin, type and table. Any arc left unpaired
+                # is still a problem.
+                for key in sorted(old_only):
+                    pin, related, timing_type, when, table = key
+                    if port_of(pin) not in moved_ports:
+                        continue
+                    partners = [other for other in new_only
+                                if (other[0], other[2], other[3], other[4]) == (pin, timing_type, when, table)]
+                    if len(partners) != 1:
+                        continue
+                    old_only.discard(key)
+                    new_only.discard(partners[0])
+                    entry = changed_clocks.setdefault(
+                        (port_of(pin), CHECKS.get(timing_type, timing_type), related, partners[0][1]),
+                        {"bits": set(), "views": set()})
+                    entry["bits"].add(pin)
+                    entry["views"].add(f"{mode} {column}")
+                for key in sorted(old_only):
                     problems.append(f"{name}: arc {arc_name(key)} only in {old_dir}")
-                for key in sorted(set(new["tables"]) - set(old["tables"])):
+                for key in sorted(new_only):
                     problems.append(f"{name}: arc {arc_name(key)} only in {new_dir}")
 
                 # Values
@@ -461,7 +483,7 @@ def compare(old_dir, new_dir, modes, early, threshold):
                         row["changes"][column] = change
                     if largest is None or abs(change) > abs(largest[0]):
                         largest = (change, f"{arc_name(key)}, {mode} {column}")
-    return problems, rows, latency, columns, values, moved, largest
+    return problems, rows, latency, columns, values, moved, largest, changed_clocks
 
 
 # ============================================================================
@@ -492,6 +514,8 @@ def main():
     parser.add_argument("--threshold", type=float, default=0.5, help="ps, rows above it are listed (0.5)")
     parser.add_argument("--modes", default="FUNC_HI,FUNC_LO", help="comma-separated (FUNC_HI,FUNC_LO)")
     parser.add_argument("--early", action="store_true", help="compare the _early views as well")
+    parser.add_argument("--moved", default="",
+                        help="comma-separated ports whose arcs may change their related clock (scan_in,scan_out)")
     options = parser.parse_args()
 
     modes = [mode for mode in options.modes.split(",") if mode]
@@ -500,8 +524,9 @@ def main():
         print(f"COMPARE FAIL: modes must be taken from {','.join(ALL_MODES)} and the threshold must not be negative")
         return 1
 
-    problems, rows, latency, columns, values, moved, largest = compare(
-        options.old_dir, options.new_dir, modes, options.early, options.threshold)
+    moved_ports = {port for port in options.moved.split(",") if port}
+    problems, rows, latency, columns, values, moved, largest, changed_clocks = compare(
+        options.old_dir, options.new_dir, modes, options.early, options.threshold, moved_ports)
     if problems:
         for problem in problems:
             print(f"  {problem}")
@@ -530,6 +555,17 @@ def main():
         print_table(["Port", "Related pin", "Check"] + [f"{column} (ps)" for column in columns], lines)
     else:
         print(f"No port moved by more than {options.threshold} ps.")
+
+    # Arcs on another clock
+    if changed_clocks:
+        lines = []
+        for (port, check, old_clock, new_clock), entry in sorted(changed_clocks.items()):
+            bits = sorted(entry["bits"], key=lambda pin: [int(number) for number in re.findall(r"\d+", pin)])
+            lines.append([", ".join(bits), check, old_clock, new_clock, len(entry["views"])])
+        print()
+        print(f"Arcs of {', '.join(sorted(moved_ports))} on another clock, not compared by value")
+        print()
+        print_table(["Pins", "Check", "Old clock", "New clock", "Views"], lines, 4)
 
     # Clock insertion delay
     if latency:

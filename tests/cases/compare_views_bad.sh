@@ -118,6 +118,27 @@ edit_view related_pin romblon_psf_FUNC_HI_slow.lib \
   && expect_fail related_pin "arc psel hold_rising rise_constraint to clk_otn only in $work/related_pin" \
        "$release" "$work/related_pin"
 
+# A related clock change passes only for a port named with --moved, and
+# is then listed
+release_copy moved_other
+edit_view moved_other romblon_psf_FUNC_HI_slow.lib \
+    '/^    pin("psel") {$/,/^    }$/ s/related_pin : "pclk"/related_pin : "clk_otn"/' \
+  && expect_fail moved_other "arc psel hold_rising rise_constraint to clk_otn only in $work/moved_other" \
+       "$release" "$work/moved_other" --moved scan_in,scan_out
+
+release_copy moved_listed
+if edit_view moved_listed romblon_psf_FUNC_HI_slow.lib \
+    '/^    pin("psel") {$/,/^    }$/ s/related_pin : "pclk"/related_pin : "clk_otn"/'; then
+  compare moved_listed "$release" "$work/moved_listed" --moved psel
+  code=$?
+  if [ $code -eq 0 ] && grep -Eq '^psel +hold +pclk +clk_otn +1$' "$work/moved_listed.log" \
+      && grep -Eq '^psel +setup +pclk +clk_otn +1$' "$work/moved_listed.log"; then
+    echo "compare_views_bad moved_listed: the arcs of psel are listed on clk_otn"
+  else
+    miss moved_listed "exit $code, or the arcs of psel are not listed on clk_otn"
+  fi
+fi
+
 release_copy pin_removed
 edit_view pin_removed romblon_psf_FUNC_HI_fast.lib '/^    pin("pready") {$/,/^    }$/d' \
   && expect_fail pin_removed "pin pready only in $release" "$release" "$work/pin_removed"
