@@ -514,3 +514,120 @@ input that it reaches.
        repair touched.
      - ECO stage log, sign-off routing
      - fixed, 0 router violations (r08)
+
+4 Release 1.2 Plan Review
+=========================
+
+The release 1.2 plan (specification sections 11.5, 13, 15 and 16) and the
+scripts that carry it out were reviewed like the plan, by a reader who had
+no part in them, against the record of run r12. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 15 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The restitch takes the children of a tree buffer latest clock
+       first, so a subtree is left at its earliest leaf and the next one
+       is entered at its latest. Each step from one branch to the next,
+       and from one clock gate group to the next (``u_gate_p0`` to
+       ``u_gate_p5``, ``u_gate_low``, ``u_gate_high``,
+       ``u_gate_prefetch``, ``g_coarse[0..1]``, ``g_fine[0..1]`` and the
+       free core branch), therefore goes to a later clock. Section 13.3
+       budgeted only the 16 chain heads and the steps within a branch, so
+       the 50 cell target has no room for these steps. r12 has 55 hold
+       cells on scan inputs.
+     - serious
+     - The hold cell check lists every scan hold cell with the shift step
+       that it serves and the clock gate groups of its two ends. The next
+       implementation enters each new subtree at the leaf whose clock is
+       nearest at or below that of the last flop, and the target is set
+       again from the step count.
+     - hold cell check (step table)
+     - open, pending ``hold_cells_scan``
+   * - R2
+     - A hold cell between the last flop of a chain and its ``scan_out``
+       port is counted as other, not as a scan input.
+     - minor
+     - The scan class also takes cells whose endpoint is a ``scan_out``
+       port, with a bad case that adds one.
+     - hold cell check and its bad cases
+     - open
+   * - R3
+     - The leaf balance raises each leaf to a floor but sets no ceiling.
+       It judges a leaf by its latest clock, which section 11.5 gives as
+       the reason for the capture hold of the functional ports. Once the
+       flow constraints carry those ports' capture budgets (r12), that
+       reason is gone, and the earliest clock would take up to 7.3 ps off
+       the late leaves.
+     - minor
+     - The next implementation judges a leaf by its earliest clock again
+       and stops the balance where the latest arrival of a leaf would pass
+       the floor by more than the skew target allows.
+     - clock latency check
+     - open, 58.5 ps of skew against 72 ps (r12)
+   * - R4
+     - The leaf balance works on the slow corner alone, but the worst skew
+       is at FF (58.5 ps in FUNC_LO, against 49.7 ps at SS in every mode).
+     - minor
+     - The clock tree stage reports the arrival window at FF beside the
+       one at SS.
+     - clock latency check (both corners)
+     - open, met by 13.5 ps (r12)
+   * - R5
+     - Section 16 gave 1,854 hold cells for release 1.1. That is the count
+       of the 1.0 database (r08); the 1.1 database of r11 holds 1,867.
+     - minor
+     - Section 16 gives 1,867.
+     - specification
+     - fixed
+   * - R6
+     - Section 13.3 said that the removed chain connections take their SI
+       buffers with them at the restitch. The buffers are removed at the
+       start of global routing (FLW-0413), so the clock tree stage's hold
+       repair still sees them.
+     - minor
+     - Section 13.3 says where the buffers are removed.
+     - specification
+     - fixed
+   * - R7
+     - The hold cell recovery after routing keeps 11 ps of hold, 1 ps
+       above the 10 ps margin of the repair, and logs only its counts.
+       A cell whose removal takes an endpoint from 12 to 11 ps is not
+       seen in the log.
+     - minor
+     - The recovery logs each removed cell with the slack of its endpoint
+       before and after.
+     - ECO stage log, sign-off hold
+     - open, hold +7.9 ps at sign-off (r12)
+   * - R8
+     - ``scan_en`` is held by case analysis in every sign-off mode, so its
+       own paths are timed only in the flow constraints.
+     - minor
+     - Section 13.4 says so, and that the tester must settle ``scan_en``
+       around the capture pulse within those flow budgets.
+     - specification
+     - fixed
+   * - R9
+     - The scan shift simulation delays roots only in one rank order, in
+       which the receiving root always clocks later. A lockup latch fitted
+       on the wrong side passes that order.
+     - minor
+     - A second run with the rank order reversed.
+     - scan shift check
+     - open
+
+The reader also tried cases that hold: shift and capture across roots
+through the lockup latches, the gated groups in capture, the spare flops,
+which stay off the chains and the trees, shift steps from root to root,
+which need no hold cell, and the insertion delay, which stays within
+350 +/- 35 ps. The spare cells keep 6 um from the east edge and from the
+notch, where section 15 gave 3 um. The group count of 44 is the same with
+either, and section 15 now gives the figures of the script.

@@ -1130,8 +1130,9 @@ are stitched again, before any hold repair. Each root's flops are then taken
 in the order of a walk down its tree. A chain finishes the leaves below a
 branch buffer before it leaves that buffer, the children of a buffer are
 taken latest clock first, and the flops of a leaf nearest first. The
-removed chain connections take with them the buffers that served an SI pin
-alone.
+buffers that served an SI pin alone drive nothing after the restitch, and
+are removed at the start of global routing, after the hold repair of the
+clock tree stage.
 
 The hold of a shift path at FF is set by the 5% derates on the part of the
 two clock paths that is not shared, and by the 10 ps hold uncertainty. A
@@ -1155,7 +1156,10 @@ which have no hold check in the functional modes, are timed as paths between
 flops of one clock, and no crossing bound applies. The functional ports are
 timed against ``scan_clk`` at 2.0 ns in and out, like the scan ports. The
 flow's own constraints run ``scan_clk`` on every root with ``scan_en`` free,
-so capture paths are repaired together with the functional ones.
+so capture paths are repaired together with the functional ones. Sign-off
+holds ``scan_en`` by case analysis in every mode, so the paths from
+``scan_en`` are timed in the flow constraints alone, at the 2.0 ns budget of
+the scan ports.
 
 A load, capture and unload simulation of the routed netlist
 (``scripts/scan_capture.sh``) shifts a pattern into all 16 chains, applies
@@ -1181,8 +1185,9 @@ is the one change of the RTL since the freeze.
 
 Spare cells let a later fix be made in the metal layers alone. They are
 created after global placement, one group on each point of a 17.28 um grid
-over the L, leaving out points within 3 um of the SRAMs, the notch and the
-die edge. This gives 44 groups of the cells below, all RVT but the tie.
+over the L, leaving out points within 3 um of the SRAMs and of the west,
+south and north die edges, and within 6 um of the east edge and the
+notch. This gives 44 groups of the cells below, all RVT but the tie.
 
 ============  ============================  ==========  =====
 Kind          Cell                          Per group   Total
@@ -1225,7 +1230,7 @@ Setup at SS, FUNC_HI            +4.4 ps     >= +10 ps    repair margin of 30 ps 
                                                          from then on
 Hold, every mode and corner     +6.8 ps     >= +6.8 ps   hold margins unchanged
 Clock skew                      75.9 ps     <= 72 ps     leaf balance of section 11.5
-Hold cells                      1,854       <= 1,450     chains stitched along the tree (section 13.3),
+Hold cells                      1,867       <= 1,450     chains stitched along the tree (section 13.3),
                                                          and hold cells taken out after routing where
                                                          their paths keep 11 ps without them
 Hold cells on scan inputs       427         <= 50        chains stitched along the tree
