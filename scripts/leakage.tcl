@@ -51,6 +51,7 @@ if {![info exists ::env(LEAKAGE_CORNER)]} {
     set log $work/$corner.log
     set ::env(LEAKAGE_CORNER) $corner
     set ::env(LEAKAGE_DB) $database
+    set ::env(LEAKAGE_WORK) $work
     set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] $script >$log 2>@1}]
     set channel [open $log]
     set text [read $channel]
@@ -119,8 +120,31 @@ foreach library $libraries {
     fail "no $tag library [file tail $library]"
   }
 }
+# FUNC_HI holds some root and stage gates open by case analysis, and stock
+# OpenSTA then passes no rising edge through them, because the condition on
+# their falling GCLK arc disables the other arc. The sequential views are
+# read with that condition taken off, as sign-off reads them, so that the
+# mode file finds its clocks at the registers.
+set work [file normalize [env_or LEAKAGE_WORK $project/build/checks/leakage]]
+file mkdir $work
 source $platform_dir/liberty_suppressions.tcl
 foreach library [concat $libraries [list $macro_lib]] {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    if {[catch {
+      set channel [open "|gzip -dcf $library"]
+      set text [read $channel]
+      close $channel
+    } message]} {
+      fail "cannot read [file tail $library]: $message"
+    }
+    if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0} {
+      fail "no clock gate arc mended in [file tail $library]"
+    }
+    set library $work/$corner.[file rootname [file tail $library]].lib
+    set channel [open $library w]
+    puts -nonewline $channel $text
+    close $channel
+  }
   if {[catch {read_liberty $library} message]} {
     fail "cannot read [file tail $library]: $message"
   }
