@@ -7,11 +7,13 @@
 # HOLD_DB names the routed database copied (default: the ECO database) and
 # CASE_DIR the work folder.
 #
-# Adds one hold cell on a scan SI pin to a copy of the database, and in a
+# Adds one hold cell on a scan SI pin to a copy of the database, in a
 # second copy one on the D pin of a scan lockup latch put in front of that
-# SI pin. In each copy the scan class must rise by exactly one with every
-# other class unchanged, and the check must fail the copy at a scan limit
-# that the original meets. A database that does not exist must fail too.
+# SI pin, and in a third one in front of a scan_out port. In each copy the
+# scan class must rise by exactly one with every other class unchanged, the
+# new cell must be listed with its shift step, and the check must fail the
+# copy at a scan limit that the original meets. A database that does not
+# exist must fail too.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -20,11 +22,11 @@ work=${CASE_DIR:-build/checks/hold_cells_scan_bad}
 mkdir -p "$work"
 status=0
 
+copies="scan_extra lockup_extra scan_out_extra"
+
 # Copies with the extra cell
-for copy in scan_extra lockup_extra; do
-  lockup=0
-  [ $copy = lockup_extra ] && lockup=1
-  HOLD_CASE_IN=$database HOLD_CASE_OUT=$work/$copy.odb HOLD_CASE_LOCKUP=$lockup \
+for copy in $copies; do
+  HOLD_CASE_IN=$database HOLD_CASE_OUT=$work/$copy.odb HOLD_CASE_COPY=$copy \
     openroad -exit -no_init -threads 2 tests/cases/hold_cells_scan_bad.tcl > "$work/insert_$copy.log" 2>&1
   if [ $? -ne 0 ] || [ ! -f "$work/$copy.odb" ]; then
     echo "hold_cells_scan_bad: could not build the bad database $copy"
@@ -53,16 +55,23 @@ if [ $code -ne 0 ] || [ -z "$before" ]; then
 fi
 read -r ingress sram scan other total <<< "$before"
 
-# Copies, at limits that the original meets exactly
+# Copies, at limits that the original meets exactly. The scan_out copy's
+# step must be a chain end.
 expected="$ingress $sram $((scan + 1)) $other $((total + 1))"
-for copy in scan_extra lockup_extra; do
+for copy in $copies; do
   HOLD_DB=$work/$copy.odb HOLD_OUT=$work/$copy HOLD_CELLS_MAX=$((total + 1)) HOLD_SCAN_MAX=$scan \
     openroad -exit -no_init -threads 2 scripts/hold_cells.tcl > "$work/$copy.log" 2>&1
   code=$?
   after=$(counts "$work/$copy.log")
   verdict=$(grep -m1 '^HOLD CELLS' "$work/$copy.log")
+  cell=$(sed -n 's/^Inserted \(hold[0-9]*\) .*/\1/p' "$work/insert_$copy.log")
+  step=$(awk -v cell="$cell" '$1 == cell {print $2, $3}' "$work/$copy/scan_steps.txt" 2>/dev/null)
   echo "hold_cells_scan_bad $copy: counts before ($before), after (${after:-none}), expected ($expected)"
-  if [ "$after" = "$expected" ] && [ $code -ne 0 ] \
+  echo "hold_cells_scan_bad $copy: $cell listed as ${step:-no step}"
+  if [ $copy = scan_out_extra ] && [ "$step" != "chain end" ]; then
+    step=""
+  fi
+  if [ "$after" = "$expected" ] && [ $code -ne 0 ] && [ -n "$step" ] \
      && [[ $verdict == "HOLD CELLS FAIL: $((scan + 1)) scan input hold cells, limit $scan" ]]; then
     echo "hold_cells_scan_bad $copy: failed as it must ($verdict)"
   else
