@@ -546,10 +546,15 @@ below.
        cells on scan inputs.
      - serious
      - The hold cell check lists every scan hold cell with the shift step
-       that it serves and the clock gate groups of its two ends. The next
-       implementation enters each new subtree at the leaf whose clock is
-       nearest at or below that of the last flop, and the target is set
-       again from the step count.
+       that it serves and the clock gate groups of its two ends. On r13 the
+       55 cells serve 8 chain heads at ``scan_in``, 2 steps within one
+       leaf, 41 steps between leaves of one group (scan_clk skew at FF up
+       to 11.3 ps, 15 of them on the ungated ``clk_otn`` and ``pclk``
+       roots) and 4 steps between groups (up to 28.4 ps). The group
+       changes account for 4 cells, so the next implementation must order
+       the leaves inside each group too, taking each next leaf at or below
+       the clock of the last flop, and the target is set again from the
+       step count.
      - hold cell check (step table)
      - open, pending ``hold_cells_scan``
    * - R2
@@ -559,7 +564,7 @@ below.
      - The scan class also takes cells whose endpoint is a ``scan_out``
        port, with a bad case that adds one.
      - hold cell check and its bad cases
-     - open
+     - fixed, no such cell in r13
    * - R3
      - The leaf balance raises each leaf to a floor but sets no ceiling.
        It judges a leaf by its latest clock, which section 11.5 gives as
