@@ -21,14 +21,16 @@ the Romblon-PSF Interface Sheet. Section numbers cited below are those of the
 block specification, Romblon-PSF Frame Builder Slice, unless another document
 is named.
 
-These notes go with release 1.1 of the block, which adds the IRQ_STATUS
-register to release 1.0 as a functional ECO on the routed 1.0 database.
-Section 10 gives what changed between the releases. Release 1.0 was signed
-off in run r09 with the release bars of the sign-off command. The routed
-database of r09 is equal to that of run r08, and figures below that name
-r08 hold for both. Release 1.1 was signed off in run r11 with the release
-bars, which repeated the ECO database of run r10, and figures that name
-r10 hold for both.
+These notes go with release 1.2 of the block, a new implementation of the
+function of release 1.1 with the same outline and pins. Section 11 gives
+what changed against 1.1, and section 10 what 1.1 changed against 1.0.
+Release 1.2 was signed off in run r13 with the release bars of the sign-off
+command. Release 1.1 added the IRQ_STATUS register to release 1.0 as a
+functional ECO on the routed 1.0 database. Release 1.0 was signed off in
+run r09, whose routed database is equal to that of run r08, and figures
+below that name r08 hold for both. Release 1.1 was signed off in run r11,
+which repeated the ECO database of run r10, and figures that name r10 hold
+for both.
 
 2 Hand-off Views
 ================
@@ -250,7 +252,7 @@ functional gate of every clock root stays closed. The steps are given below.
 Step  ``scan_en``  Action
 ====  ===========  =======================================================
 1     1            Load: one ``scan_clk`` cycle per bit of the longest
-                   chain, at 100 MHz at most.
+                   chain (406 in release 1.2), at 100 MHz at most.
 2     0            Capture: ``scan_en`` falls, the functional inputs are
                    applied, and one ``scan_clk`` pulse reaches every
                    root.
@@ -407,3 +409,137 @@ placement of the 1.0 database, and goals on the cells added and the nets
 routed again. Setup, hold, skew, IR drop and power moved by less than
 0.7 ps, 0.01 percentage points and 3 uW (runs/r10_eco_irq_status.rst).
 
+
+11 Release 1.2
+==============
+
+11.1 Change
+-----------
+
+Release 1.2 has the function, outline, pins and pin order of release 1.1
+and is a new placement, clock tree and routing of the merged RTL (section
+16). Nothing changes at the ports or registers. The changes that the chip
+sees are listed below.
+
+=========================================  =====================================
+Item                                       Release 1.2 against 1.1
+=========================================  =====================================
+LEF                                        equal but for its header line
+Scan chains                                16 chains of 405 or 406 flops, where
+                                           1.1 had 7 to 503, so a pattern takes
+                                           406 shift cycles instead of 503
+Scan chains and clock roots                the chains are cut from one list of
+                                           the flops of all roots, and chains
+                                           0 and 2 cross roots through four
+                                           lockup latches, so chains 0 to 4
+                                           start or end on other roots than in
+                                           1.1 (section 11.3)
+Spare cells                                44 groups of 10 cells (section 11.2)
+Clock insertion delay                      new tree, figures in the Romblon-PSF
+                                           Interface Sheet, section 10.2
+Timing models                              new values (section 11.3)
+=========================================  =====================================
+
+A scan pattern still runs as section 7 gives, with one ``scan_clk`` cycle
+per bit of the longest chain. The lockup latches need no care from the
+tester, because every root runs on ``scan_clk`` in SHIFT.
+
+11.2 Spare cells
+----------------
+
+Each spare group holds two NAND2, two NOR2, two inverters, a buffer, an
+AO22, a plain flop (DFFHQNx1, off the chains and the clock trees) and a tie
+cell that holds every input low. A metal-only change can rewire them from
+M1 up. Section 15 of the block specification gives the rules. The place of
+every group is given below.
+
+.. include:: spare_places.rst
+
+11.3 Views
+----------
+
+The views of release 1.2 are in ``views/``, and those of release 1.1 stay in
+``views/1.1/``. ``make views-compare`` compares the Liberty models of both.
+In the functional modes, the arcs of the scan ports below are timed against
+another clock than in 1.1, because the chains now pass from one root to the
+next. They are listed with the number of views (mode, corner, model and
+early model) in which they moved, and are not compared by value.
+
+========================  ===============  =========  =========  =====
+Pins                      Check            1.1 clock  1.2 clock  Views
+========================  ===============  =========  =========  =====
+``scan_in[1]``            setup            clk_b      clk_otn    8
+``scan_in[3]``            setup            clk_otn    clk_a      4
+``scan_in[3]``            setup            clk_otn    clk_b      4
+``scan_in[4]``            setup            pclk       clk_a      4
+``scan_in[4]``            setup            pclk       clk_b      4
+``scan_out[0]``           clock to output  clk_a      clk_otn    8
+``scan_out[1]``           clock to output  clk_b      clk_otn    8
+``scan_out[2]``, ``[3]``  clock to output  clk_otn    clk_a      4
+``scan_out[2]``, ``[3]``  clock to output  clk_otn    clk_b      4
+``scan_out[4]``           clock to output  pclk       clk_a      4
+``scan_out[4]``           clock to output  pclk       clk_b      4
+========================  ===============  =========  =========  =====
+
+In the functional modes the scan ports carry nothing and are bounded only
+(interface sheet, section 10.3), so these arcs matter to the chip in SHIFT
+and CAPTURE alone, where every arc is on ``scan_clk``.
+
+The largest moves of the functional arcs, 1.2 less 1.1, are listed below
+over the bits of each port, FUNC_HI and FUNC_LO, with the sign convention
+of section 10.2. Every other arc of a functional port moved by less than
+60 ps at SS.
+
+=============================  ===============  ==========  ==========
+Arc                            Check            SS (ps)     FF (ps)
+=============================  ===============  ==========  ==========
+``paddr`` to ``pclk``          setup            -165.7      -82.7
+``psel`` to ``pclk``           setup            -163.9      -88.6
+``pwdata`` to ``pclk``         setup, hold      -133.1,     -67.6,
+                                                -108.9      -46.6
+``otn_data`` to ``clk_otn``    setup, hold      +117.5,     +52.5,
+                                                -102.1      -45.3
+``otn_tag`` to ``clk_otn``     setup, hold      +113.6,     +51.3,
+                                                -97.5       -44.2
+``mb_data`` from the core      clock to output  +97.4       +45.5
+``mb_credit`` to the core      setup, hold      +96.3,      +36.2,
+                                                -91.7       -36.7
+``psel``, ``paddr``            hold             +82.2,      +36.5,
+to ``pclk``                                     +76.0       +36.6
+``mb_rate_ack`` to the core    setup, hold      -75.9,      -24.0,
+                                                +59.7       +14.6
+=============================  ===============  ==========  ==========
+
+The placement and the tree are new, so every arc moved. The block still meets every port budget of
+the interface sheet in every mode, as the sign-off of release 1.2 shows
+(section 11.4), so a chip that meets those budgets needs no change. Of the
+clock tree paths in the models, the shortest one of ``clk_otn`` at SS moved
+most, by +23.4 ps (303.8 to 327.2 ps). In SHIFT and CAPTURE the largest move is
+-165.7 ps on the setup of ``paddr`` to ``scan_clk`` at SS. These figures
+come from ``make views-compare`` on the committed views.
+
+11.4 Sign-off
+-------------
+
+Release 1.2 is signed off with ``signoff/romblon_psf.toml``, the
+configuration of release 1.0 and of the merged RTL, with the release bars.
+Run r13, ``make release`` from an empty build folder, gave SIGNOFF PASS and
+repeated the development run r12. The figures that the chip sees are
+listed below beside those of release 1.1 (r11).
+
+=================================  ===============  ===============
+Figure                             1.1 (r11)        1.2 (r13)
+=================================  ===============  ===============
+Setup, FUNC_HI at SS               +4.4 ps          +37.0 ps
+Hold, every mode at FF             +6.8 ps          +7.9 ps
+Static IR drop, VDD and VSS        1.59%, 2.08%     1.63%, 2.14%
+Power, FUNC_HI workload (TT)       89.5 mW          84.6 mW
+Placed standard cells              48,451           46,719
+Standard-cell area                 6,254.6 um2      6,023.7 um2
+Shift cycles for one pattern       503              406
+Spare cells                        none             440 in 44 groups
+=================================  ===============  ===============
+
+The 440 spare cells take 43.0 um2 and are counted in the cells and the
+area above. Power and IR drop rest on the kit's SRAM model and are
+estimates (section 9).

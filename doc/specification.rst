@@ -1095,15 +1095,15 @@ The flops are taken root by root in the order below, and the list is cut
 into the 16 chains. A chain therefore passes from one root to the next at
 the positions that the table gives, release 1.2 counts included.
 
-==================  =====  =====================================
-Root                Flops  Chains
-==================  =====  =====================================
-clk_a select branch 7      0
-clk_b select branch 7      0
-pclk                298    0
-clk_otn             645    0 (last 94), 1 (405), 2 (first 146)
-core                5,524  2 (last 259), 3 to 15
-==================  =====  =====================================
+===================  =====  =====================================
+Root                 Flops  Chains
+===================  =====  =====================================
+clk_a select branch  7      0
+clk_b select branch  7      0
+pclk                 298    0
+clk_otn              645    0 (last 94), 1 (405), 2 (first 146)
+core                 5,524  2 (last 259), 3 to 15
+===================  =====  =====================================
 
 13.2 Lockup latches
 -------------------
