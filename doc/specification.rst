@@ -1256,3 +1256,20 @@ The SI nets switch with the functional data, because each SI pin hangs on
 the QN net of the flop ahead of it, but the hold cells on them draw only
 0.08 mW in release 1.1. The power is in the clock tree: 7.94 mW in its
 buffers and 1.44 mW in the dummy loads of the tree builder.
+
+The release run r13 met every target of the table but the hold cells on
+scan inputs, which came to 55. Its figures are listed below.
+
+==============================  ===========  ===========
+Figure                          1.2 target   1.2 (r13)
+==============================  ===========  ===========
+Setup at SS, FUNC_HI            >= +10 ps    +37.0 ps
+Hold, every mode and corner     >= +6.8 ps   +7.9 ps
+Clock skew                      <= 72 ps     58.5 ps
+Hold cells                      <= 1,450     1,446
+Hold cells on scan inputs       <= 50        55
+Scan chain length               405 or 406   405 and 406
+Power, FUNC_HI workload         <= 89.0 mW   84.56 mW
+Standard-cell area              <= 6,300     6,023.7
+                                um2          um2
+==============================  ===========  ===========
