@@ -64,6 +64,27 @@ Line and branch coverage               99.7% and 99.7%
 Mutants caught                         29 of 30, 19 of 20 in control
 =====================================  ==========================================
 
+The power of the FUNC_HI workload at the sign-off power corner (TT) is
+split as below, from the ``signoff`` power report. Release 1.1 drew
+89.48 mW in r11. Its split by group and its standard-cell leakage at SS
+were not measured again, because no 1.1 database was built in this run.
+
+=================================  ==========
+Part                               r13 (mW)
+=================================  ==========
+Clock tree                         5.16
+Registers                          12.61
+Combinational logic                12.60
+SRAM macros (model, with 1.5 mW    54.19
+each added by sign-off)
+Total                              84.56
+Of the total, switching            12.56
+Of the total, leakage              1.12
+=================================  ==========
+
+The wire length is 380.7 mm. The standard-cell leakage is 0.615 mW at SS
+and 0.087 mW at TT (leakage check, section 3).
+
 ``signoff``'s own ``clock_skew_ns`` figure reads 78.3 ps. It has no limit,
 and ``signoff help timing`` does not define it. The skew of specification
 section 11.1, over the sinks of one mode, is measured by the clock latency

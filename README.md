@@ -19,15 +19,17 @@ r13, commit eddb0be) and reduced to 800 pixels wide with ImageMagick's
 `convert`. It shows the cells, the SRAM columns, the M7 wiring and, in red,
 the spare cell groups.
 
-**Status: release 1.2 is the signed-off release, with one listed miss.**
+**Status: release 1.2 is released with SIGNOFF PASS and one own target missed.**
 Release 1.2 keeps the function, outline and pins of release 1.1 (which
 added the read-only register IRQ_STATUS at 0x04C, specification section
 4.5) and is a new placement, clock tree and routing of the merged RTL, with
 balanced scan chains, lockup latches and spare cells (specification section
-16). Its `signoff` run with the release bars passed. Of its own targets, the
-hold cells on scan inputs (55 against 50) are missed and listed in
-`signoff/pending`. The open items below are weaknesses that no limit
-catches.
+16). Its `signoff` run with the release bars passed, and every locked limit
+is met. One of its own targets is missed: the hold cells on scan inputs
+(55 against 50), listed in `signoff/pending`. Release 1.2 is therefore
+released from its routed database of r13 but not signed off against its
+full release bars, which include every own target. The open items below
+are weaknesses that no limit catches.
 
 ## Releases
 
