@@ -180,6 +180,8 @@ Either rail at 7.7 + 25k um         2.11%            2.13%            r05 review
                                                                       (216 x 108 um)
 VDD at 12.5 + 25k um, VSS at 25k    1.59%            2.08%            r08,
                                                                       sign-off
+VDD at 12.5 + 25k um, VSS at 25k    1.63%            2.14%            r13 (release 1.2),
+                                                                      sign-off
 ==================================  ===============  ===============  =====================
 
 The second row takes each rail alone at the worst phase found, which leaves
@@ -287,6 +289,9 @@ Synthesized scan netlist                   44,317          r05
 Placed, before the clock tree              44,196          r07
 Placed, sign-off                           49,979          r05 (216 x 108 um)
 Placed, sign-off                           48,351          r08
+Placed, sign-off, release 1.1              48,451          r11
+Placed, sign-off, release 1.2              46,719          r13
+Of which spare cells, release 1.2          440             r13
 =========================================  ==============  ====================
 
 9 Estimates
