@@ -25,7 +25,7 @@ These notes go with release 1.2 of the block, a new implementation of the
 function of release 1.1 with the same outline and pins. Section 11 gives
 what changed against 1.1, and section 10 what 1.1 changed against 1.0.
 Release 1.2 was signed off in run r13 with the release bars of the sign-off
-command. Release 1.1 added the IRQ_STATUS register to release 1.0 as a
+command, and run r14 repeated it. Release 1.1 added the IRQ_STATUS register to release 1.0 as a
 functional ECO on the routed 1.0 database. Release 1.0 was signed off in
 run r09, whose routed database is equal to that of run r08, and figures
 below that name r08 hold for both. Release 1.1 was signed off in run r11,

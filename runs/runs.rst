@@ -27,6 +27,7 @@ r10    ad3f17e              ECO 1.1         +4.4      0       +6.8      0       
 r11    5b7709d              release 1.1     +4.4      0       +6.8      0           0      6,255 um2
 r12    c487e27              ECO 1.2 (dev)   +37.0     0       +7.9      0           0      6,024 um2
 r13    eddb0be              release 1.2     +37.0     0       +7.9      0           0      6,024 um2
+r14    0c7ad76              release 1.2     +37.0     0       +7.9      0           0      6,024 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -73,3 +74,6 @@ r13 is the release run of 1.2. It repeated r12 from an empty build folder
 on a clean checkout, and its sign-off with the release bars passed. Of the
 own checks, the scan input hold cells miss their target, and the leakage
 check failed on a fault of its own that was then fixed and run again.
+
+r14 repeated r13 on a commit with the fixed leakage check. Every own check
+passed but the scan input hold cells.

@@ -35,7 +35,7 @@ are weaknesses that no limit catches.
 
 | Release | Change | Run and commit | Sign-off |
 |---|---|---|---|
-| 1.2 | new implementation of 1.1: chains of 405 and 406 flops with 4 lockup latches, 440 spare cells, new clock tree; the LEF equals that of 1.1 but for its header (`runs/r13_release_1_2.rst`) | r13, `make release` on eddb0be, which repeated the development run r12 | SIGNOFF PASS with `--release` (`signoff/romblon_psf.toml`); own checks all pass but the scan hold cells (listed miss), and the leakage check, which failed on its own fault, fixed in 4f6c87b and run again by hand |
+| 1.2 | new implementation of 1.1: chains of 405 and 406 flops with 4 lockup latches, 440 spare cells, new clock tree; the LEF equals that of 1.1 but for its header (`runs/r13_release_1_2.rst`) | r13, `make release` on eddb0be, which repeated the development run r12; r14, `make release` on 0c7ad76, which repeated r13 (`runs/r14_release_1_2_repeat.rst`) | SIGNOFF PASS with `--release` (`signoff/romblon_psf.toml`) in r13 and r14; in r14 every own check passed but the scan hold cells (listed miss) |
 | 1.1 | IRQ_STATUS at 0x04C; ECO on the 1.0 database: 188 cells added, 88 removed, 0 moved, 455 nets routed again (`runs/r10_eco_irq_status.rst`) | r11, `make release` on 5b7709d (`runs/r11_release.rst`) | SIGNOFF PASS with `--release` (`signoff/romblon_psf_1_1.toml` at 5b7709d), every own check passed |
 | 1.0 | first release | r09, `make release` on b777dee (`runs/r09_release.rst`); rebuilt in r11 with byte-equal DEF, netlists and text views | SIGNOFF PASS with `--release` (`signoff/romblon_psf.toml`) in r09 and r11 |
 
@@ -90,7 +90,7 @@ r09 and r11.
 | Outline | 211.68 x 105.84 um bounding box (22,405 um2) | 22,404 um2; 47.7% of the L | r13, `signoff` goals, `make floorplan-check` | met |
 | SLVT share of cells | <= 32% | 12.8% | r13, `make slvt-share` | met |
 | Timing models against flat timing | within 5 ps | setup and hold within 2.32 ps at every compared port, every mode and corner, with the early models read for hold | r13, `make views-check` | met |
-| Standard-cell leakage | none | 0.615 mW at SS, 0.087 mW at TT | r13 database, `make leakage` after 4f6c87b | measured |
+| Standard-cell leakage | none | 0.615 mW at SS, 0.087 mW at TT | r14, `make release` (`make leakage`) | measured |
 
 The block is one flat level, so the sign-off timing is flat timing. Every
 figure on a path through an SRAM rests on the kit's typical-only SRAM view
@@ -147,10 +147,11 @@ so that a run repeats exactly: r13 repeated r12 from an empty folder, as
 r11 rebuilt r09's database and r10's ECO. On 15 cores at 2.0 GHz, `make
 release` took 152 minutes from an empty build folder in r13: 114 to the
 views, then the `signoff` run (38 minutes) and the own checks side by side,
-of which the rate switch on the netlist ended last. `make ci` took 27
+of which the rate switch on the netlist ended last. r14 took 125 minutes with nothing else running beside it after its first hour. `make ci` took 27
 minutes on a clean clone of commit 8251f2e with an empty HOME, at low
-priority beside the first stages of r13, and 13.5 minutes on a clean
-clone of c487e27.
+priority beside the first stages of r13, 26 minutes on b1dc7c7 beside the
+detailed routing of r14, and 13.5 minutes on a clean clone of c487e27 with
+the machine less loaded.
 
 ## Layout of the repository
 
@@ -207,7 +208,7 @@ clone of c487e27.
   so a design that delayed `irq` and IRQ_STATUS alike would pass its
   sweep, though its back-to-back clear and IRQ_EN checks would still fail.
 - In r13 the leakage check failed inside `make release` on its own fault,
-  and its figures come from a run by hand on the r13 database after the
-  fix. A later make call also rebuilt the four floorplan databases of the
-  run's folder after the flow had finished (`runs/r13_release_1_2.rst`,
-  section 5), which no release figure reads.
+  and a later make call rebuilt the four floorplan databases of the run's
+  folder after the flow had finished (`runs/r13_release_1_2.rst`, section
+  5). r14 repeated r13 on the commit with the fixed check, without either,
+  and gave the same figures.
