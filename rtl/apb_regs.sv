@@ -40,6 +40,7 @@ module apb_regs #(
   // Status, counts and events from clk_otn and core
   input  logic        otn_clk,
   input  logic        core_clk,
+  input  logic        core_reset,
   input  logic        core_running,
   input  logic        core_active_sel,
   input  logic [15:0] tag_error_count,
@@ -76,7 +77,7 @@ module apb_regs #(
 
   localparam logic [31:0] ALIGN_LO_RESET   = 32'h2828_5AA5;
   localparam logic [31:0] ALIGN_HI_RESET   = 32'hF6F6_F628;
-  localparam logic [7:0]  BUF_START_RESET  = 8'h40;
+  localparam logic [7:0]  BUF_START_RESET  = 8'h20;
   localparam logic [4:0]  CREDIT_MAX_RESET = 5'h10;
   localparam logic [11:0] HI_BLOCK_RESET   = 12'h800;
   localparam logic [9:0]  HI_BLOCKS_RESET  = 10'h019;
@@ -92,6 +93,7 @@ module apb_regs #(
   localparam logic [11:0] KMIN = (BOUNDARIES == 1) ? 12'd512 : (BOUNDARIES == 2) ? 12'd256 : 12'd176;
 
   logic        rst;
+  logic        rst_q;
   logic        otn_rst;
   logic        core_rst;
 
@@ -128,6 +130,9 @@ module apb_regs #(
   logic        active_sel_sync;
   logic        switching;
   logic        switching_q;
+  logic        core_reset_sync;
+  logic        reset_from_lo_q;
+  logic        reset_switch_done;
 
   logic        tag_error_load;
   logic [15:0] tag_error_copy;
@@ -171,9 +176,10 @@ module apb_regs #(
     .rst       (rst)
   );
 
-  // The source halves of the copies and pulses reset with presetn, not
-  // with their own domain. A reset of clk_otn or the core alone then leaves
-  // every handshake in step and raises no event.
+  // The source halves of the copies and events reset with presetn, not
+  // with their own domain, so a reset of clk_otn or the core alone leaves
+  // every handshake in step. Such a reset still clears its domain's counts,
+  // and the next copy of a count that was not 0 sets TAG_ERR or OVERFLOW.
   reset_sync u_otn_reset (
     .clk       (otn_clk),
     .rst_n     (presetn),
@@ -387,15 +393,35 @@ module apb_regs #(
     .data_out (active_sel_sync)
   );
 
+  sync_bit u_core_reset_sync (
+    .clk      (clk),
+    .data_in  (core_reset),
+    .data_out (core_reset_sync)
+  );
+
   assign switching = ctrl_rate_sel_q ^ active_sel_sync;
 
+  // SWITCHING is followed in reset too, so a switch that ends after the
+  // release sets SWITCH_DONE as usual
   always_ff @(posedge clk) begin
-    if (rst) begin
-      switching_q <= 1'b0;
-    end else begin
-      switching_q <= switching;
+    switching_q <= switching;
+    rst_q       <= rst;
+  end
+
+  // A presetn in FUNC_LO requests a switch that can end before the release.
+  // The flag notes FUNC_LO during the reset, and a core reset clears it,
+  // which also covers the undefined ACTIVE_SEL of the power-up reset.
+  always_ff @(posedge clk) begin
+    if (rst & core_reset_sync) begin
+      reset_from_lo_q <= 1'b0;
+    end else if (rst & active_sel_sync) begin
+      reset_from_lo_q <= 1'b1;
+    end else if (~rst) begin
+      reset_from_lo_q <= 1'b0;
     end
   end
+
+  assign reset_switch_done = rst_q & ~rst & reset_from_lo_q & ~switching;
 
   // ---------------------------------------------------------------------------
   // Counter copies
@@ -491,7 +517,7 @@ module apb_regs #(
   assign event_set[2] = underflow_pulse;
   assign event_set[3] = credit_ovf_pulse;
   assign event_set[4] = write_strobe & refused_q;
-  assign event_set[5] = switching_q & ~switching;
+  assign event_set[5] = (switching_q & ~switching) | reset_switch_done;
 
   assign event_clear = (write_accepted & (index == EVENTS)) ? pwdata[5:0] : 6'd0;
 

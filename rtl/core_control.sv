@@ -103,7 +103,7 @@ module core_control (
   logic [7:0]  active_rate_id_q;
   logic [63:0] active_align_q;
   logic [7:0]  active_buf_start_q;
-  logic [4:0]  active_credit_max_q;
+  logic [4:0]  credit_max_q;
 
   logic [11:0] pending_k_q;
   logic [9:0]  pending_m_q;
@@ -112,7 +112,6 @@ module core_control (
   logic [7:0]  pending_rate_id_q;
   logic [63:0] pending_align_q;
   logic [7:0]  pending_buf_start_q;
-  logic [4:0]  pending_credit_max_q;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -320,7 +319,6 @@ module core_control (
       pending_rate_id_q    <= selected_rate_id;
       pending_align_q      <= cfg_align;
       pending_buf_start_q  <= cfg_buf_start;
-      pending_credit_max_q <= cfg_credit_max;
     end
   end
 
@@ -333,7 +331,6 @@ module core_control (
       active_rate_id_q    <= pending_rate_id_q;
       active_align_q      <= pending_align_q;
       active_buf_start_q  <= pending_buf_start_q;
-      active_credit_max_q <= pending_credit_max_q;
     end else if (capture_active) begin
       active_k_q          <= selected_k;
       active_m_q          <= selected_m;
@@ -342,7 +339,14 @@ module core_control (
       active_rate_id_q    <= selected_rate_id;
       active_align_q      <= cfg_align;
       active_buf_start_q  <= cfg_buf_start;
-      active_credit_max_q <= cfg_credit_max;
+    end
+  end
+
+  // The matcher grants its credits once after each core reset, so the limit
+  // is taken only in reset and holds until the next one
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      credit_max_q <= cfg_credit_max;
     end
   end
 
@@ -356,7 +360,7 @@ module core_control (
   assign prof_pad_rem  = active_pad_rem_q;
   assign prof_rate_id  = active_rate_id_q;
   assign align_word    = active_align_q;
-  assign credit_max    = active_credit_max_q;
+  assign credit_max    = credit_max_q;
   assign dp_run        = dp_run_q;
   assign egress_hold   = egress_hold_q;
   assign clock_select  = clock_select_q;

@@ -150,9 +150,13 @@ module elastic_buffer (
     end
   end
 
+  // The fill leaves out a word read on this edge, which the gearbox counts
+  // from the next cycle on
   always_ff @(posedge core_clk) begin
     if (core_group_rst) begin
       buf_fill_q <= 8'd0;
+    end else if (core_ready_q & rd_en) begin
+      buf_fill_q <= write_pointer_q - read_pointer_next_q;
     end else if (core_ready_q) begin
       buf_fill_q <= write_pointer_q - read_pointer_q;
     end else begin

@@ -388,6 +388,7 @@ module romblon_psf #(
     .cfg_credit_max  (cfg_credit_max),
     .otn_clk         (otn_clk),
     .core_clk        (core_clk),
+    .core_reset      (core_rst),
     .core_running    (core_running),
     .core_active_sel (core_active_sel),
     .tag_error_count (tag_error_count),

@@ -1,5 +1,5 @@
 // ============================================================================
-// sync_pulse.sv    Toggle pulse synchronizer
+// sync_pulse.sv    Event synchronizer by request and acknowledge
 // ============================================================================
 
 module sync_pulse (
@@ -11,19 +11,38 @@ module sync_pulse (
   output logic pulse_out
 );
 
-  logic toggle_q;
-  logic toggle_sync;
-  logic seen_q;
+  logic request_q;
+  logic request_sync;
+  logic acknowledge_q;
+  logic acknowledge_sync;
+  logic pending_q;
+  logic hold_q;
+  logic dest_load;
 
   // ---------------------------------------------------------------------------
   // Source side
   // ---------------------------------------------------------------------------
 
+  sync_bit u_request_sync (
+    .clk      (source_clk),
+    .data_in  (request_q),
+    .data_out (request_sync)
+  );
+
+  // An event waits in pending_q until a request takes it into hold_q, which
+  // then stays still until the next acknowledge. A pulse in the cycle of an
+  // acknowledge stays pending for the next request.
   always_ff @(posedge source_clk) begin
     if (source_rst) begin
-      toggle_q <= 1'b0;
-    end else begin
-      toggle_q <= toggle_q ^ pulse_in;
+      acknowledge_q <= 1'b0;
+      pending_q     <= 1'b0;
+      hold_q        <= 1'b0;
+    end else if (request_sync != acknowledge_q) begin
+      acknowledge_q <= request_sync;
+      pending_q     <= pulse_in;
+      hold_q        <= pending_q;
+    end else if (pulse_in) begin
+      pending_q     <= 1'b1;
     end
   end
 
@@ -31,18 +50,22 @@ module sync_pulse (
   // Destination side
   // ---------------------------------------------------------------------------
 
-  sync_bit u_toggle_sync (
+  sync_bit u_acknowledge_sync (
     .clk      (dest_clk),
-    .data_in  (toggle_q),
-    .data_out (toggle_sync)
+    .data_in  (acknowledge_q),
+    .data_out (acknowledge_sync)
   );
 
-  // The edge register follows the toggle in reset too. A source reset
-  // that arrives while the destination is in reset then gives no pulse.
+  assign dest_load = (acknowledge_sync == request_q) & ~dest_rst;
+
   always_ff @(posedge dest_clk) begin
-    seen_q <= toggle_sync;
+    if (dest_rst) begin
+      request_q <= 1'b0;
+    end else if (dest_load) begin
+      request_q <= ~request_q;
+    end
   end
 
-  assign pulse_out = (toggle_sync ^ seen_q) & ~dest_rst;
+  assign pulse_out = dest_load & hold_q;
 
 endmodule

@@ -103,11 +103,25 @@ from   = ["u_apb_regs.u_tag_error_copy.request_q", "u_apb_regs.u_tag_error_copy.
           "u_apb_regs.u_sf_copy.request_q", "u_apb_regs.u_sf_copy.acknowledge_q"]
 reason = "The request and acknowledge of the TAG_ERR_COUNT, OVF_COUNT and SF_COUNT copies are toggle levels, and each passes a two-flop synchronizer into the other domain (Romblon-PSF Frame Builder Slice, sections 4.4 and 9.5)."
 
-# Event pulses into pclk
+# Event handshakes into pclk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.u_underflow_pulse.toggle_q", "u_apb_regs.u_credit_ovf_pulse.toggle_q"]
-reason = "UNDERFLOW and CREDIT_OVF are sent as the toggle of a pulse synchronizer. The toggle passes two flops in pclk and its edge is detected after them (Romblon-PSF Frame Builder Slice, section 9.5)."
+from   = ["u_apb_regs.u_underflow_pulse.request_q", "u_apb_regs.u_underflow_pulse.acknowledge_q",
+          "u_apb_regs.u_credit_ovf_pulse.request_q", "u_apb_regs.u_credit_ovf_pulse.acknowledge_q"]
+reason = "UNDERFLOW and CREDIT_OVF are held in the core until pclk takes them. The request and acknowledge of each are toggle levels, and each passes a two-flop synchronizer into the other domain (Romblon-PSF Frame Builder Slice, section 9.5)."
+
+# Event handshake data
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_underflow_pulse.hold_q", "u_apb_regs.u_credit_ovf_pulse.hold_q"]
+to     = ["u_apb_regs.events_q"]
+reason = "The held UNDERFLOW and CREDIT_OVF flags change only together with their acknowledge, and pclk reads them only when the synchronized acknowledge matches its request (Romblon-PSF Frame Builder Slice, section 9.5)."
+
+# Core reset level into pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage_q[1]"]
+reason = "The released core reset passes a two-flop synchronizer into pclk, where it clears the record of a presetn that met the core in FUNC_LO (Romblon-PSF Frame Builder Slice, section 7)."
 
 # Core clock multiplexer
 [[crossing]]
@@ -129,8 +143,8 @@ to     = ["u_core_control.prof_k", "u_core_control.prof_m", "u_core_control.prof
           "u_core_control.active_buf_start_q", "u_core_control.credit_max",
           "u_core_control.pending_k_q", "u_core_control.pending_m_q", "u_core_control.pending_pad_base_q",
           "u_core_control.pending_pad_rem_q", "u_core_control.pending_rate_id_q", "u_core_control.pending_align_q",
-          "u_core_control.pending_buf_start_q", "u_core_control.pending_credit_max_q"]
-reason = "The core takes the profile registers, ALIGN, BUF_START and CREDIT_MAX only when it starts and when it begins a switch, and software changes them only outside those times (Romblon-PSF Frame Builder Slice, sections 4.3 and 9.5). The profile is picked by the synchronized RATE_SEL. The active shadows follow the registers while the core is stopped, which only the synchronized RUN or RATE_SEL ends, and the pending shadows load at the synchronized switch request."
+          "u_core_control.pending_buf_start_q"]
+reason = "The core takes the profile registers, ALIGN and BUF_START only when it starts and when it begins a switch, and CREDIT_MAX only in its own reset. Software changes them only outside those times (Romblon-PSF Frame Builder Slice, sections 4.3 and 9.5). The profile is picked by the synchronized RATE_SEL. The active shadows follow the registers while the core is stopped, which only the synchronized RUN or RATE_SEL ends, the pending shadows load at the synchronized switch request, and the credit limit loads while the synchronized core reset is asserted."
 
 # Counter copy data
 [[crossing]]
