@@ -81,3 +81,31 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/irq_status_write_fault.patch"
 fails = "bench"
+
+# ============================================================================
+# Faults of the credit limit, start level, events and switch
+# ============================================================================
+
+# Each puts one fault of the credit limit, the BUF_START reset value, the
+# start level, the event crossing or SWITCH_DONE back into a copy of the RTL,
+# and the bench must fail on it (Romblon-PSF Frame Builder Slice, sections
+# 4.3, 5.2, 5.3, 6.4 and 7)
+[[fault]]
+patch = "tests/cases/credit_max_stopped_fault.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/buf_start_reset_fault.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/event_toggle_fault.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/start_level_fault.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/switch_done_reset_fault.patch"
+fails = "bench"
