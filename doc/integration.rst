@@ -103,10 +103,13 @@ every port, so a neighbour whose clock arrives earlier than the block's mean
 arrival must cover that difference with its own output hold time. The scan
 ports are timed against ``scan_clk`` in the same way, with 2.0 ns each side.
 
-``clk_a`` and ``clk_b`` must both run whenever a rate switch can happen. The
-clock that CTRL.RATE_SEL names must run while ``rst_core_n`` is low, and
-``clk_otn`` and ``pclk`` must run while their resets are low, because the
-logic behind each reset synchronizer has a synchronous reset.
+``clk_a`` and ``clk_b`` must both run whenever a rate switch can happen. They
+must also both run while ``rst_core_n`` is low, in the reset at power-up and
+after test mode too, because the enable flops of the core clock multiplexer
+have no reset and take their select only while both clocks run (Romblon-PSF
+Frame Builder Slice, section 9.3). ``clk_otn`` and ``pclk`` must run while
+their resets are low, because the logic behind each reset synchronizer has a
+synchronous reset.
 
 4 Floorplan and Power
 =====================
@@ -212,8 +215,10 @@ Matcher     Moves its egress clock to the one that ``mb_rate_sel`` names, then
             as an asynchronous input.
 Matcher     Holds an input buffer sized for a credit loop of 11 core cycles
             (section 5.4).
-Software    Leaves at least 1 ms between rate switches, and keeps BUF_START
-            plus the backlog of one switch below 128 words (section 6.4).
+Software    Leaves at least 1 ms between rate switches, counted from the later
+            of the last switch and the last release of ``rst_otn_n`` or
+            ``rst_core_n``, and keeps BUF_START plus the backlog of one switch
+            below 128 words (section 6.4).
             Changes the profile registers, CREDIT_MAX and BUF_START only while
             the core is stopped, or after SWITCH_DONE (section 4.3).
 ==========  ===================================================================
@@ -239,12 +244,12 @@ releasing them are given below.
 7 Test
 ======
 
-``test_mode`` is static. It may change only while ``rst_core_n`` is low. A
-scan load can leave both enables of the core clock multiplexer set, so the
-core clock can carry one irregular pulse when ``test_mode`` falls, and the
-core reset keeps that pulse from reaching any state. While ``test_mode`` is 1
-the outputs of the reset synchronizers are held inactive, so the reset ports
-do not disturb a pattern.
+``test_mode`` is static. It may change only while ``rst_core_n``,
+``rst_otn_n`` and ``presetn`` are all low. A scan load can leave both enables
+of the core clock multiplexer set, so the core clock can carry one irregular
+pulse when ``test_mode`` falls, and the core reset keeps that pulse from
+reaching any state. While ``test_mode`` is 1 the outputs of the reset
+synchronizers are held inactive, so the reset ports do not disturb a pattern.
 
 A scan pattern runs with ``test_mode`` at 1 throughout and with only
 ``scan_clk`` toggling. The functional clock ports are held low, and the

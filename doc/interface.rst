@@ -19,7 +19,8 @@ L in a 211.68 x 105.84 um bounding box, whose north-east quarter (x from
 FEC encoder.
 
 Section numbers cited below are those of the block specification,
-Romblon-PSF Frame Builder Slice.
+Romblon-PSF Frame Builder Slice, unless they are named as sections of this
+sheet.
 
 2 Ports
 =======
@@ -69,14 +70,14 @@ scan_out       out  16     south   scan_clk  2.0 ns                          sca
 
 The minimum external delay is 0 on every port. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF. The scan ports are timed
-against ``scan_clk`` in SHIFT and CAPTURE (section 10.3).
+against ``scan_clk`` in SHIFT and CAPTURE (section 10.3 of this sheet).
 
 2.2 Pin order
 -------------
 
-The pins of each edge are placed in the order given below. The abstract
-(LEF) and the pin table of section 10.1 hold their exact positions. No pin
-lies on the north edge or on the two edges of the notch.
+The pins of each edge are placed in the order given below. The abstract (LEF)
+and the pin table of section 10.1 of this sheet hold their exact positions. No
+pin lies on the north edge or on the two edges of the notch.
 
 =====================  =====  ========  ==================================================
 Edge                   Pins   Layers    Order
@@ -131,8 +132,9 @@ Hold uncertainty is 10 ps for every clock, and each clock is taken to have a
 50% duty cycle. ``clk_a`` and ``clk_b`` are exclusive behind the multiplexer,
 and both must run while a rate switch is in progress, because the multiplexer
 closes the old side on the old clock and opens the new side on the new one.
-The clock that CTRL.RATE_SEL names must run during a core reset. ``clk_otn``
-and ``pclk`` are asynchronous to the core and to each other.
+``clk_a`` and ``clk_b`` must both run while ``rst_core_n`` is low, in the
+reset at power-up and after test mode too. ``clk_otn`` and ``pclk`` are
+asynchronous to the core and to each other.
 
 The modes are set by ``test_mode`` and ``scan_en``, as given below.
 
@@ -145,8 +147,8 @@ SHIFT       1          1        ``scan_clk`` on every domain
 CAPTURE     1          0        ``scan_clk`` on every domain
 ==========  =========  =======  =========================================
 
-The measured insertion delays are given in section 10.2, and the scan
-protocol in section 10.4.
+The measured insertion delays are given in section 10.2 of this sheet, and
+the scan protocol in its section 10.4.
 
 4 APB
 =====
@@ -171,12 +173,13 @@ Cycle  psel  penable  pwrite  paddr  pready   Result
 =====  ====  =======  ======  =====  =======  ===============================
 
 ``pready`` is 0 while the APB logic is in reset, so an access started then
-waits until the reset ends. An access to an address that is not in the map
-below completes with ``pslverr`` high, reads 0 and changes nothing. In
-release 1.0 this includes 0x04C. From release 1.1, 0x04C holds IRQ_STATUS and
-0x050 is the lowest unmapped offset. A CTRL
-write that breaks a programming rule (section 4.3) completes with
-``pslverr`` high, leaves CTRL unchanged and sets PROG_ERR.
+waits until the reset ends. An access whose access phase meets ``presetn``
+waits, and completes after the release; a write then takes effect. An access
+to an address that is not in the map below completes with ``pslverr`` high,
+reads 0 and changes nothing. In release 1.0 this includes 0x04C. From release
+1.1, 0x04C holds IRQ_STATUS and 0x050 is the lowest unmapped offset. A CTRL
+write that breaks a programming rule (section 4.3) completes with ``pslverr``
+high, leaves CTRL unchanged and sets PROG_ERR.
 
 4.2 Register map
 ----------------
@@ -228,12 +231,14 @@ Offset   Register        Bits     Field         Access  Reset
 =======  ==============  =======  ============  ======  =============
 
 The alignment word is sent with ALIGN[0] first. The profile registers,
-CREDIT_MAX and BUF_START are read by the core when it starts and when it
-begins a rate switch, so software changes them only while the core is
-stopped, or after SWITCH_DONE for the profile that a switch selects.
+ALIGN_LO, ALIGN_HI, CREDIT_MAX and BUF_START are read by the core when it
+starts and when it begins a rate switch, so software changes them only while
+the core is stopped, or after SWITCH_DONE for the profile that a switch
+selects. While the core runs, software may write the other mode's profile
+before it requests a switch.
 
-4.3 Events, interrupt and counters
-----------------------------------
+4.3 Events, interrupt, counters and latencies
+---------------------------------------------
 
 A write of 1 to an EVENTS bit clears it, and a write of 0 leaves it.
 ``irq`` is high while any event is set with its IRQ_EN bit. The counters
@@ -242,6 +247,39 @@ OVF_COUNT, the core for SF_COUNT), wrap modulo 65,536, and reach their
 register within 24 ``pclk`` cycles of their last change. TAG_ERR and
 OVERFLOW are set when a new copy differs from the previous one, and the first
 copy after ``presetn`` only loads the register.
+
+The latencies between the registers and the core are given below. A CTRL write
+counts from the ``pclk`` edge that ends its access phase, and "core" cycles
+are those of the selected core clock.
+
+==========================================  ==========================================  =======================
+From                                        To                                          Within
+==========================================  ==========================================  =======================
+CTRL write with RUN 1                       core waits for the start level              4 core cycles
+                                            (section 5.2)
+CTRL write with RUN 1, start level met      first word sampled by the matcher           13 core cycles
+and a credit held
+CTRL write with RUN 0 or a new RATE_SEL     core takes the stop or the switch request   3 core cycles
+Core edge on which the matcher samples      STATUS.RUNNING reads 0                      2 ``pclk`` cycles
+the last word
+Change of ACTIVE_SEL in the core (step 7    STATUS.ACTIVE_SEL and SWITCHING             2 ``pclk`` cycles
+of section 7.1 of this sheet)
+Change of ACTIVE_SEL in the core            EVENTS.SWITCH_DONE set                      3 ``pclk`` cycles
+Core edge that samples a dropped credit,    EVENTS.CREDIT_OVF or UNDERFLOW set          6 ``pclk`` cycles and
+or that ends the first cycle of a stall                                                 5 core cycles (36.4 ns)
+Change of a count                           its register                                24 ``pclk`` cycles
+Event set                                   ``irq`` (with its enable)                   1 ``pclk`` cycle
+==========================================  ==========================================  =======================
+
+RUN and RATE_SEL each pass a two-flop synchronizer into the core, which takes
+a stop or a switch request on the next edge and a RUN rise one edge later. A
+start then takes one core cycle for the level check and eight through the
+pipeline to the matcher. STATUS passes a two-flop synchronizer into ``pclk``,
+and SWITCH_DONE is set on the next edge. UNDERFLOW and CREDIT_OVF take 2 core
+cycles from the credit or stall to their pending flag in the core. A pending
+flag that just missed a handshake then waits for that handshake's acknowledge
+to reach ``pclk`` (3 ``pclk`` cycles), for the next request to reach the core
+(3 core cycles) and for its own acknowledge to return (3 ``pclk`` cycles).
 
 4.4 Interrupt status
 --------------------
@@ -271,6 +309,12 @@ the previous tag plus 1 (modulo 256), except the first column after a buffer
 reset. A mismatch is counted in TAG_ERR_COUNT, and the column is still
 written. Columns can arrive while RUN is 0 and wait in the buffer.
 
+A column taken on a ``clk_otn`` edge counts in the buffer fill and can be
+read by the core within two ``clk_otn`` cycles and four core cycles of that
+edge: the write and the Gray write pointer take the two ``clk_otn`` cycles,
+and the pointer's synchronizer, its binary register and the read-ready
+register the four core cycles.
+
 6 Egress and Credits
 ====================
 
@@ -279,9 +323,9 @@ written. Columns can arrive while RUN is 0 and wait in the buffer.
 
 ``mb_data`` bit 0 is the first bit sent. Bit j of ``mb_start`` is 1 when a
 distribution-matcher block starts at bit 8j of the word, and a word holds at
-most two block starts. The first word of every superframe carries the
-alignment word in bits 0 to 63 and the rate ID in bits 64 to 71. The
-superframe format is that of section 2.
+most BOUNDARIES block starts, one in this block. The first word of every
+superframe carries the alignment word in bits 0 to 63 and the rate ID in bits
+64 to 71. The superframe format is that of section 2.
 
 ``mb_valid`` is high for one core cycle per word, and only for a word that
 a credit has paid for. There is no ready signal. While the block has no word
@@ -336,8 +380,11 @@ ports and registers are given below.
 Step  Ports and registers
 ====  =================================================================
 1     STATUS.SWITCHING reads 1 from the write of CTRL.RATE_SEL.
-2     Words of the superframe in progress are sent against credits,
-      under the old profile, on the old clock.
+2     The core takes the request within 3 core cycles of the write. The
+      words that it has already formed, up to seven, are sent against
+      credits, under the old profile, on the old clock, and the superframe
+      of the last of them is completed. With short superframes these words
+      are more superframes.
 3     After the last word of that superframe, ``mb_valid`` stays 0 and
       the block waits until every credit has returned (its count equals
       CREDIT_MAX).
@@ -349,13 +396,16 @@ Step  Ports and registers
       names and then sets ``mb_rate_ack`` to the same value. It sends no
       credit between the change of ``mb_rate_sel`` and its
       ``mb_rate_ack``.
-7     The block takes ``mb_rate_ack`` through a two-flop synchronizer.
-      STATUS.ACTIVE_SEL then shows the new select, SWITCHING falls and
-      SWITCH_DONE is set. If RUN is 1, the first word of a new superframe
-      follows, with the new profile and rate ID, from the next client bit.
+7     The block takes ``mb_rate_ack`` through a two-flop synchronizer, and
+      ACTIVE_SEL changes in the core within 3 core cycles of the change of
+      ``mb_rate_ack``. STATUS.ACTIVE_SEL then shows the new select,
+      SWITCHING falls and SWITCH_DONE is set (section 4.3 of this sheet).
+      If RUN is 1, the first word of a new superframe, with the new profile
+      and rate ID, from the next client bit, is sampled by the matcher
+      within 11 core cycles of the change of ``mb_rate_ack``.
 ====  =================================================================
 
-With RUN at 0 the switch runs steps 1 and 4 to 7 only. A switch loses and
+With RUN at 0 the switch runs steps 1 and 3 to 7 only. A switch loses and
 repeats no client column.
 
 Note that ``mb_rate_sel`` changes on the new clock while the matcher still
@@ -384,8 +434,11 @@ Reset         While low                                After release
 ============  =======================================  ==========================================
 rst_otn_n     No column is taken. The buffered         A column is taken from the first
               columns are lost. The core keeps its     ``clk_otn`` cycle after the buffer leaves
-              state and stalls on the empty buffer.    reset, and its tag is not checked. The
-              Egress and APB go on.                    core goes on with that column.
+              state, sends the client bits of the      reset, and its tag is not checked. The
+              columns that it has already read out of  core goes on with that column.
+              the buffer, at most four, and then
+              stalls on the empty buffer. Egress and
+              APB go on.
 rst_core_n    ``mb_valid`` is 0, ``mb_credit`` is      Credits are counted from the 4th core
               ignored and the credit count is 0. The   edge. The matcher's first credit comes no
               buffered columns are lost and no column  earlier than the 8th core edge. With RUN
@@ -399,8 +452,24 @@ presetn       ``pready`` is 0. The registers take      An access in the first ``
 
 The buffer is reset as one group. While either ``rst_otn_n`` or
 ``rst_core_n`` is low, and until both releases have passed their
-synchronizers, no column is taken and the core reads nothing. The matcher
+synchronizers, no column is taken and the core reads nothing. The buffer
+takes columns within two core cycles and four ``clk_otn`` cycles of the
+later release of ``rst_otn_n`` and ``rst_core_n`` (7.0 ns in FUNC_LO): the
+core's reset synchronizer takes the two core cycles, and the synchronizer of
+its released state into ``clk_otn`` and the ready register three of the
+``clk_otn`` cycles, after which the next edge takes a column. The matcher
 resets its own credit state with ``rst_core_n``.
+
+``rst_otn_n`` clears TAG_ERR_COUNT and OVF_COUNT, and ``rst_core_n`` clears
+all three counts. The copy of a cleared count that was not 0 sets TAG_ERR or
+OVERFLOW (section 4.4).
+
+The core leaves a reset on the source that CTRL.RATE_SEL names, with
+``mb_rate_sel`` and ACTIVE_SEL equal to it, if the RATE_SEL write takes
+effect at least one core cycle (1.0 ns in FUNC_HI, 1.28 ns in FUNC_LO) before
+the release of ``rst_core_n``. A later write can instead request a switch
+after the release (section 6.1), and a write after the release always
+does.
 
 9 Concurrent Requests
 =====================
@@ -441,16 +510,17 @@ IRQ_STATUS read, then IRQ_EN write (1.1)   back to back, the read uses the old e
 =================
 
 This section is the one-page sheet for the DSP top level. Every table names
-the run that it comes from, and the rules of sections 2 to 8 still apply.
+the run that it comes from, and the rules of sections 2 to 8 of this sheet
+still apply.
 
 10.1 Pin table
 --------------
 
-The table below gives the pins of each edge in order, as groups of bus
-pins between single pins, with their layers and the centres of the first
-and last pin of each group. The Romblon-PSF Pin Order lists every pin with
-its own centre. Both are generated by ``make pin-order`` from the routed
-DEF and follow the order of section 2.2. Releases 1.0 and 1.1 have the
+The table below gives the pins of each edge in order, as groups of bus pins
+between single pins, with their layers and the centres of the first and last
+pin of each group. The Romblon-PSF Pin Order lists every pin with its own
+centre. Both are generated by ``make pin-order`` from the routed DEF and
+follow the order of section 2.2 of this sheet. Releases 1.0 and 1.1 have the
 same pins.
 
 .. include:: pin_summary.rst
@@ -527,7 +597,8 @@ Pins                               Rule
                                    low. The synchronizers' outputs are held inactive while
                                    ``test_mode`` is 1.
 ``test_mode``                      Static: 0 in FUNC_HI and FUNC_LO, 1 in SHIFT and CAPTURE. Changes
-                                   only while ``rst_core_n`` is low.
+                                   only while ``rst_core_n``, ``rst_otn_n`` and ``presetn`` are all
+                                   low.
 ``scan_en``                        1 to shift and 0 to capture. Changes from 0 to 2.0 ns after a
                                    ``scan_clk`` edge. Its transitions are timed by the flow's
                                    constraints, not by a sign-off mode.

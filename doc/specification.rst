@@ -232,7 +232,7 @@ STATUS      1     ACTIVE_SEL   the rate select that the core has completed
 STATUS      2     SWITCHING    CTRL.RATE_SEL differs from ACTIVE_SEL
 EVENTS      0     TAG_ERR      TAG_ERR_COUNT changed
 EVENTS      1     OVERFLOW     OVF_COUNT changed
-EVENTS      2     UNDERFLOW    the core stalled on an empty buffer while running
+EVENTS      2     UNDERFLOW    a stall on the empty buffer began (section 5.2)
 EVENTS      3     CREDIT_OVF   a credit arrived with the count at CREDIT_MAX
 EVENTS      4     PROG_ERR     a CTRL write was refused (section 4.3)
 EVENTS      5     SWITCH_DONE  STATUS.SWITCHING fell
@@ -264,10 +264,12 @@ CREDIT_MAX     1 to 31
 BUF_START      1 to 128
 =============  ===============================================================
 
-The profile registers, CREDIT_MAX and BUF_START can be written at any time,
-but software must change them only while the core is stopped, or, for the
-profile that a switch selects, after SWITCH_DONE. The core reads them when it
-starts and when it begins a switch.
+The profile registers, ALIGN_LO, ALIGN_HI, CREDIT_MAX and BUF_START can be
+written at any time, but software must change them only while the core is
+stopped, or, for the profile that a switch selects, after SWITCH_DONE. While
+the core runs, software may write the other mode's profile before it requests
+a switch. The core reads these registers when it starts and when it begins a
+switch.
 
 4.4 Counters
 ------------
@@ -335,18 +337,23 @@ columns can wait before the next one is dropped.
 --------------------------
 
 When RUN rises, the core captures the profile of CTRL.RATE_SEL, waits until
-the buffer holds at least BUF_START words, and then starts a superframe at
-the oldest unread client bit. It sends superframes back to back. A word is
-sent only when the core holds a credit, and it is sent in the cycle after the
-credit is spent: ``mb_valid`` is high for exactly one core cycle per word.
+the buffer and the words that the core has read ahead hold at least BUF_START
+words, and then starts a superframe at the oldest unread client bit. It sends
+superframes back to back. A word is sent only when the core holds a credit,
+and it is sent in the cycle after the credit is spent: ``mb_valid`` is high
+for exactly one core cycle per word.
 
-When the buffer runs empty while the core is running, the core stalls and
-UNDERFLOW is set. No client bit is lost or repeated, and the core resumes
-when the next column is in the buffer.
+When the buffer runs empty while the core is running, the core stalls. No
+client bit is lost or repeated, and the core resumes when the next column is
+in the buffer. UNDERFLOW is set once, when a stall on the empty buffer begins.
 
-When RUN falls, the core finishes the superframe in progress and stops.
-STATUS.RUNNING falls once the last word of that superframe is sent. A later
-RUN rise starts a new superframe at the next client bit.
+When RUN falls, the core stops at the end of a superframe. The core takes the
+fall within three core cycles of the CTRL write (Romblon-PSF Interface Sheet,
+section 4.3). It then still sends the words that its pipeline has already
+formed, up to seven, and completes the superframe of the last of them. With
+superframes shorter than seven words, these words are further superframes.
+STATUS.RUNNING falls once the last word is sent. A later RUN rise starts a new
+superframe at the next client bit.
 
 5.3 Credits
 -----------
@@ -388,7 +395,8 @@ from that write until the switch is complete. The core:
 
 1. sees the synchronized request and captures the profile of the new mode
    into its pending profile;
-2. finishes the superframe in progress under the active profile;
+2. sends the words that it has already formed (up to seven, section 5.2) and
+   completes the superframe of the last of them, under the active profile;
 3. waits until every credit has returned (count equal to CREDIT_MAX);
 4. moves the core clock to the new source through the glitch-free
    multiplexer, with no pulse at its output shorter than half a ``clk_a``
@@ -397,7 +405,7 @@ from that write until the switch is complete. The core:
    into the active profile;
 6. waits until ``mb_rate_ack`` equals ``mb_rate_sel``;
 7. reports the new ACTIVE_SEL, and, if RUN is 1, starts a new superframe at
-   the next client bit.
+   the next client bit, without waiting for BUF_START.
 
 SWITCH_DONE is set when STATUS.SWITCHING falls. With RUN at 0 there is no
 superframe in progress, so step 2 is empty, but step 3 still waits for every
@@ -427,12 +435,13 @@ directions the core's client capacity is then at least the arrival rate.
 6.4 Interval between switches
 -----------------------------
 
-Once the superframe in progress is sent, a switch stops reading for the
-credit return, the clock change and the matcher's acknowledge. The columns
-that arrive meanwhile stay in the buffer and are recovered at the profile's
-100 ppm recovery margin (section 12.3). Software must leave at least 1 ms
-between switches, and BUF_START plus the backlog of one switch must stay below
-128 words.
+Once the superframe in progress is sent, a switch stops reading for the credit
+return, the clock change and the matcher's acknowledge. The columns that
+arrive meanwhile stay in the buffer and are recovered at the profile's 100 ppm
+recovery margin (section 12.3). Software must leave at least 1 ms between
+switches. The interval counts from the later of the last switch and the last
+release of ``rst_otn_n`` or ``rst_core_n``. BUF_START plus the backlog of one
+switch must stay below 128 words.
 
 7 Resets
 ========
@@ -446,7 +455,9 @@ Reset          Effect
 =============  ==============================================================
 rst_otn_n      Ingress and the buffer are reset as one group. Both pointers
                are cleared and the buffered columns are lost. The core keeps
-               its state, stalls on the empty buffer and continues with the
+               its state. It first sends the client bits of the columns that
+               it has already read out of the buffer, at most four (section
+               5.1), then stalls on the empty buffer and continues with the
                first column written after the release.
 rst_core_n     The core, the credit counter, the buffer pointers and ingress
                are reset. Buffered columns are lost. ``mb_valid`` is 0 and
@@ -461,13 +472,27 @@ presetn        The registers take their reset values and the counter copies
                section 6.1 and ends with SWITCH_DONE.
 =============  ==============================================================
 
+``rst_otn_n`` clears TAG_ERR_COUNT and OVF_COUNT, and ``rst_core_n`` clears
+all three counts. The copy of a cleared count that was not 0 sets TAG_ERR or
+OVERFLOW (section 4.4).
+
 A reset pulse must last at least four cycles of the slowest clock of every
 domain that it reaches. A ``rst_core_n`` pulse during a switch abandons the
-switch. The core then leaves reset on the source that CTRL.RATE_SEL names,
-with ``mb_rate_sel`` and ACTIVE_SEL equal to it. ``test_mode`` changes only
-while ``rst_core_n`` is low. A scan load can leave both enables of the core
-clock multiplexer set, so the core clock can carry one irregular pulse when
-``test_mode`` falls, and the reset keeps that pulse from reaching any state.
+switch. The core leaves reset on the source that CTRL.RATE_SEL names, with
+``mb_rate_sel`` and ACTIVE_SEL equal to it, if the RATE_SEL write takes effect
+at least one core cycle (1.0 ns in FUNC_HI, 1.28 ns in FUNC_LO) before the
+release of ``rst_core_n``. The core takes RATE_SEL through a two-flop
+synchronizer and keeps the value of its last reset cycle, which is RATE_SEL as
+sampled on the core edge before the first edge that sees the release. A later
+write can instead request a switch after the release (section 6.1), and a
+write after the release always does.
+
+``test_mode`` changes only while ``rst_core_n``, ``rst_otn_n`` and ``presetn``
+are all low. The reset synchronizers' outputs are held inactive in test mode,
+so a domain left out of reset would keep its last scan pattern. A scan load
+can leave both enables of the core clock multiplexer set, so the core clock
+can carry one irregular pulse when ``test_mode`` falls, and the reset keeps
+that pulse from reaching any state.
 
 While the buffer group is in reset (either ``rst_otn_n`` or ``rst_core_n``
 low, and until both releases have passed the synchronizers), no column is
@@ -563,11 +588,16 @@ pulse is a whole high phase of one source, so the shortest pulse is a
 
 The select synchronizers and the enable flops are clocked by ``clk_a`` and
 ``clk_b`` through small scan clock multiplexers on their own clock branches.
-They are on the scan chains in SHIFT and are timed in all three modes. Reset
-synchronizers in ``clk_a`` and ``clk_b``, driven from ``rst_core_n``, reset
-them. They leave reset selecting the side that CTRL.RATE_SEL names, and the
-core clock keeps running during a core reset so that the synchronous reset of
-the core takes effect.
+They are on the scan chains in SHIFT and are timed in all three modes. The
+enable flops have no reset. While ``rst_core_n`` is low, the reset
+synchronizers in ``clk_a`` and ``clk_b`` make both sides follow CTRL.RATE_SEL
+in place of the core's select. With both clocks running, the enable flops
+then take the select that CTRL.RATE_SEL names within three cycles of the side
+that closes (its select synchronizer and enable flop) followed by three cycles
+of the side that opens (its synchronizer of the other enable and its enable
+flop), 6.84 ns at most. From any power-up or scan state the core clock
+therefore runs on the named source during a core reset, so that the
+synchronous reset of the core takes effect.
 
 9.4 Modes
 ---------
