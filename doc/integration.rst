@@ -204,23 +204,29 @@ Framer      Keeps sending columns during a rate switch. Lowers its column rate
             to the OTUC3 share before a switch to FUNC_LO is requested, and
             raises it to the OTUC4 share only after SWITCH_DONE of a switch to
             FUNC_HI (section 6.3).
-Matcher     Resets its credit state with ``rst_core_n``, then grants
-            CREDIT_MAX credits, the first no earlier than the 8th core edge
-            after the release. Returns one credit per word taken in (section
-            5.3).
+Matcher     Resets its credit state with ``rst_core_n``, then grants exactly
+            the credit limit that the core took at that release, which is the
+            value of CREDIT_MAX at the release, the first credit no earlier
+            than the 8th core edge after it. Returns one credit per word
+            taken in (section 5.3).
 Matcher     Moves its egress clock to the one that ``mb_rate_sel`` names, then
             sets ``mb_rate_ack`` to the same value within 64 cycles of its new
-            clock, and sends no credit in between (section 6.2).
+            clock, counted from the core clock edge that changes
+            ``mb_rate_sel`` with its own synchronizer and clock move included,
+            and sends no credit in between (section 6.2).
             ``mb_rate_sel`` changes on the new clock, so the matcher takes it
             as an asynchronous input.
 Matcher     Holds an input buffer sized for a credit loop of 11 core cycles
             (section 5.4).
 Software    Leaves at least 1 ms between rate switches, counted from the later
             of the last switch and the last release of ``rst_otn_n`` or
-            ``rst_core_n``, and keeps BUF_START plus the backlog of one switch
-            below 128 words (section 6.4).
-            Changes the profile registers, CREDIT_MAX and BUF_START only while
-            the core is stopped, or after SWITCH_DONE (section 4.3).
+            ``rst_core_n``, and keeps BUF_START at 44 words or less (section
+            6.4). Changes the profile registers, ALIGN_LO, ALIGN_HI and
+            BUF_START only while the core is stopped, or after SWITCH_DONE
+            (section 4.3). A CREDIT_MAX write takes effect at the release of
+            the next core reset if it completes before that release, and is
+            not allowed in the two core cycles after it (section 5.3). The
+            matcher must then be set to grant the same number.
 ==========  ===================================================================
 
 6 Reset Release

@@ -207,7 +207,7 @@ Offset   Register        Bits     Field         Access  Reset
                                   event
 0x010    ALIGN_LO        31:0     ALIGN[31:0]   RW      0x2828_5AA5
 0x014    ALIGN_HI        31:0     ALIGN[63:32]  RW      0xF6F6_F628
-0x018    BUF_START       7:0      words         RW      64
+0x018    BUF_START       7:0      words         RW      32
 0x01C    CREDIT_MAX      4:0      credits       RW      16
 0x020    HI_BLOCK        11:0     k             RW      2,048
 0x024    HI_BLOCKS       9:0      M             RW      25
@@ -231,11 +231,13 @@ Offset   Register        Bits     Field         Access  Reset
 =======  ==============  =======  ============  ======  =============
 
 The alignment word is sent with ALIGN[0] first. The profile registers,
-ALIGN_LO, ALIGN_HI, CREDIT_MAX and BUF_START are read by the core when it
-starts and when it begins a rate switch, so software changes them only while
-the core is stopped, or after SWITCH_DONE for the profile that a switch
-selects. While the core runs, software may write the other mode's profile
-before it requests a switch.
+ALIGN_LO, ALIGN_HI and BUF_START are read by the core when it starts and when
+it begins a rate switch, so software changes them only while the core is
+stopped, or after SWITCH_DONE for the profile that a switch selects. While
+the core runs, software may write the other mode's profile before it requests
+a switch. CREDIT_MAX is taken by the core only while ``rst_core_n`` is low
+(section 6.2 of this sheet), and the CTRL check of section 4.3 tests the
+register as it stands.
 
 4.3 Events, interrupt, counters and latencies
 ---------------------------------------------
@@ -248,9 +250,10 @@ register within 24 ``pclk`` cycles of their last change. TAG_ERR and
 OVERFLOW are set when a new copy differs from the previous one, and the first
 copy after ``presetn`` only loads the register.
 
-The latencies between the registers and the core are given below. A CTRL write
-counts from the ``pclk`` edge that ends its access phase, and "core" cycles
-are those of the selected core clock.
+Several UNDERFLOW or CREDIT_OVF events that come between two handshakes of
+their crossing set the bit once. The latencies between the registers and the
+core are given below. A CTRL write counts from the ``pclk`` edge that ends its
+access phase, and "core" cycles are those of the selected core clock.
 
 ==========================================  ==========================================  =======================
 From                                        To                                          Within
@@ -335,10 +338,18 @@ to send, or no credit, ``mb_valid`` is 0.
 -----------
 
 Each core cycle with ``mb_credit`` high gives one credit, and each word sent
-spends one. The block's count is 0 after a core reset and at most
-CREDIT_MAX. A credit that would take it above CREDIT_MAX is dropped and sets
-CREDIT_OVF. After ``rst_core_n`` is released, the matcher grants CREDIT_MAX
-credits and then returns one credit for each word that it takes in.
+spends one. The block's count is 0 after a core reset and at most the credit
+limit. A credit that would take it above the limit is dropped and sets
+CREDIT_OVF. The core takes its credit limit from CREDIT_MAX in every core
+cycle of its reset and holds it until the next core reset, so a CREDIT_MAX
+write takes effect at the release of the next core reset. A write that takes
+effect before the release of ``rst_core_n`` is taken at that release. A write
+within two core cycles after the release is not allowed, and a later one
+waits for the next core reset. A ``presetn`` alone leaves the limit as it is.
+
+After ``rst_core_n`` is released, the matcher must grant exactly the credit
+limit, the number that CREDIT_MAX held at that release, and then returns one
+credit for each word that it takes in.
 
 6.3 Credit loop
 ---------------
@@ -387,15 +398,17 @@ Step  Ports and registers
       are more superframes.
 3     After the last word of that superframe, ``mb_valid`` stays 0 and
       the block waits until every credit has returned (its count equals
-      CREDIT_MAX).
+      the credit limit).
 4     The core clock moves to the new source inside the block. No pulse
       at the multiplexer output is shorter than half a ``clk_a`` period.
 5     ``mb_rate_sel`` changes to the new select, launched on the new
       clock.
 6     The matcher moves its egress clock to the one that ``mb_rate_sel``
-      names and then sets ``mb_rate_ack`` to the same value. It sends no
-      credit between the change of ``mb_rate_sel`` and its
-      ``mb_rate_ack``.
+      names and then sets ``mb_rate_ack`` to the same value, within 64
+      cycles of its new clock counted from the core clock edge that
+      changes ``mb_rate_sel``, with its own synchronizer and clock move
+      included (section 6.2). It sends no credit between the change of
+      ``mb_rate_sel`` and its ``mb_rate_ack``.
 7     The block takes ``mb_rate_ack`` through a two-flop synchronizer, and
       ACTIVE_SEL changes in the core within 3 core cycles of the change of
       ``mb_rate_ack``. STATUS.ACTIVE_SEL then shows the new select,
@@ -415,11 +428,11 @@ input.
 7.2 Framer and software
 -----------------------
 
-The framer keeps sending columns during a switch. It lowers its column rate
-to the OTUC3 share before software requests a switch from FUNC_HI to
-FUNC_LO, and raises it to the OTUC4 share only after SWITCH_DONE of a switch
-from FUNC_LO to FUNC_HI. Software leaves at least 1 ms between switches and
-keeps BUF_START plus the backlog of one switch below 128 words.
+The framer keeps sending columns during a switch. It lowers its column rate to
+the OTUC3 share before software requests a switch from FUNC_HI to FUNC_LO, and
+raises it to the OTUC4 share only after SWITCH_DONE of a switch from FUNC_LO
+to FUNC_HI. Software leaves at least 1 ms between switches and keeps BUF_START
+at 44 words or less (section 6.4).
 
 8 Resets
 ========
@@ -440,14 +453,20 @@ rst_otn_n     No column is taken. The buffered         A column is taken from th
               stalls on the empty buffer. Egress and
               APB go on.
 rst_core_n    ``mb_valid`` is 0, ``mb_credit`` is      Credits are counted from the 4th core
-              ignored and the credit count is 0. The   edge. The matcher's first credit comes no
-              buffered columns are lost and no column  earlier than the 8th core edge. With RUN
-              is taken. The core clock runs on the     at 1 the core restarts as from a RUN rise.
-              source that CTRL.RATE_SEL names.
+              ignored and the credit count is 0. The   edge, up to the credit limit taken from
+              buffered columns are lost and no column  CREDIT_MAX. The matcher's first credit
+              is taken. The core clock runs on the     comes no earlier than the 8th core edge.
+              source that CTRL.RATE_SEL names.         With RUN at 1 the core restarts as from a
+                                                       RUN rise.
 presetn       ``pready`` is 0. The registers take      An access in the first ``pclk`` cycle with
               their reset values and the counters      ``pready`` high completes. The first count
-              read 0. RUN falls, so the core stops at  copy only loads its register.
-              the end of the superframe in progress.
+              read 0. The core keeps its credit        copy only loads its register. If the core
+              limit. RUN falls, so the core stops at   was in FUNC_LO, SWITCH_DONE is set when
+              the end of a superframe. If the core     the switch ends, and at the release if it
+              was in FUNC_LO, a switch to FUNC_HI      ended before it. None is set after a
+              begins.                                  ``presetn`` in FUNC_HI, one during which
+                                                       ``rst_core_n`` was low, or the power-up
+                                                       reset.
 ============  =======================================  ==========================================
 
 The buffer is reset as one group. While either ``rst_otn_n`` or
@@ -485,11 +504,16 @@ CTRL write that changes RATE_SEL while     refused with ``pslverr``, CTRL unchan
 SWITCHING is 1
 CTRL write that changes RUN during a       accepted if it passes the checks of section 4.3, and RUN
 switch                                     acts once the switch completes
-Profile, CREDIT_MAX or BUF_START write     not allowed, because the core takes them only when it
-while the core reads them                  starts or begins a switch (section 4.3)
+Profile, ALIGN or BUF_START write while    not allowed, because the core takes them only when it
+the core reads them                        starts or begins a switch (section 4.3)
+CREDIT_MAX write near the release of       taken at that release if it takes effect before it, not
+``rst_core_n``                             allowed within two core cycles after it, otherwise
+                                           taken at the next release (section 5.3)
 Credit in the cycle in which a word is     both counted, so the count is unchanged
 sent
-Credit with the count at CREDIT_MAX        dropped, CREDIT_OVF set
+Credit with the count at the credit limit  dropped, CREDIT_OVF set
+Several UNDERFLOW or CREDIT_OVF events     the event is set once
+between two handshakes of their crossing
 Credit between a change of                 not allowed (section 6.2)
 ``mb_rate_sel`` and ``mb_rate_ack``
 Tag error and overflow on one column       both counters incremented

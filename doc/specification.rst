@@ -197,7 +197,7 @@ Offset   Name            Access  Reset            Function                      
 0x00C    IRQ_EN          RW      0x0000_0000      interrupt enable per event            1.0
 0x010    ALIGN_LO        RW      0x2828_5AA5      alignment word bits 31:0              1.0
 0x014    ALIGN_HI        RW      0xF6F6_F628      alignment word bits 63:32             1.0
-0x018    BUF_START       RW      0x0000_0040      buffer start level, 1 to 128 words    1.0
+0x018    BUF_START       RW      0x0000_0020      buffer start level, 1 to 128 words    1.0
 0x01C    CREDIT_MAX      RW      0x0000_0010      matcher credits, 1 to 31              1.0
 0x020    HI_BLOCK        RW      0x0000_0800      HI profile k in bits                  1.0
 0x024    HI_BLOCKS       RW      0x0000_0019      HI profile M                          1.0
@@ -233,7 +233,7 @@ STATUS      2     SWITCHING    CTRL.RATE_SEL differs from ACTIVE_SEL
 EVENTS      0     TAG_ERR      TAG_ERR_COUNT changed
 EVENTS      1     OVERFLOW     OVF_COUNT changed
 EVENTS      2     UNDERFLOW    a stall on the empty buffer began (section 5.2)
-EVENTS      3     CREDIT_OVF   a credit arrived with the count at CREDIT_MAX
+EVENTS      3     CREDIT_OVF   a credit arrived with the count at the credit limit
 EVENTS      4     PROG_ERR     a CTRL write was refused (section 4.3)
 EVENTS      5     SWITCH_DONE  STATUS.SWITCHING fell
 IRQ_EN      5:0   same bits    enables each event onto ``irq``
@@ -264,12 +264,14 @@ CREDIT_MAX     1 to 31
 BUF_START      1 to 128
 =============  ===============================================================
 
-The profile registers, ALIGN_LO, ALIGN_HI, CREDIT_MAX and BUF_START can be
-written at any time, but software must change them only while the core is
-stopped, or, for the profile that a switch selects, after SWITCH_DONE. While
-the core runs, software may write the other mode's profile before it requests
-a switch. The core reads these registers when it starts and when it begins a
-switch.
+The profile registers, ALIGN_LO, ALIGN_HI and BUF_START can be written at
+any time, but software must change them only while the core is stopped, or,
+for the profile that a switch selects, after SWITCH_DONE. While the core
+runs, software may write the other mode's profile before it requests a
+switch. The core reads these registers when it starts and when it begins a
+switch. It takes CREDIT_MAX only while ``rst_core_n`` is low, so a CREDIT_MAX
+write takes effect at the release of the next core reset (section 5.3). The
+check above tests the register as it stands.
 
 4.4 Counters
 ------------
@@ -361,12 +363,22 @@ superframe at the next client bit.
 The credit counter is 0 after a core reset. Each core cycle with
 ``mb_credit`` high adds one credit, and each word sent spends one. A credit
 that arrives in the cycle in which a word is sent is counted, so the count is
-unchanged. The count saturates at CREDIT_MAX. A credit that would take it
-above CREDIT_MAX is dropped and sets CREDIT_OVF.
+unchanged. The count saturates at the credit limit. A credit that would take
+it above the limit is dropped and sets CREDIT_OVF.
 
-After ``rst_core_n`` is released, the matcher grants CREDIT_MAX credits. Its
-first credit must come no earlier than the 8th rising edge of the core clock
-after the release. The block counts every credit from the 4th edge on.
+The core loads its credit limit from CREDIT_MAX in every core cycle of its
+reset and holds it until the next core reset. A CREDIT_MAX write that takes
+effect before the release of ``rst_core_n`` is taken at that release. The
+last reset cycle ends on the second core edge after the release, so a write
+within two core cycles after the release is not allowed, because the core
+can take part of it, and a later write waits for the next core reset. A
+``presetn`` alone sets the register back to 16 and leaves the limit as it
+is.
+
+After ``rst_core_n`` is released, the matcher must grant exactly the credit
+limit, the number that CREDIT_MAX held at that release. Its first credit must
+come no earlier than the 8th rising edge of the core clock after the release.
+The block counts every credit from the 4th edge on.
 
 5.4 Credit loop latency
 -----------------------
@@ -397,7 +409,8 @@ from that write until the switch is complete. The core:
    into its pending profile;
 2. sends the words that it has already formed (up to seven, section 5.2) and
    completes the superframe of the last of them, under the active profile;
-3. waits until every credit has returned (count equal to CREDIT_MAX);
+3. waits until every credit has returned (count equal to the credit limit,
+   section 5.3);
 4. moves the core clock to the new source through the glitch-free
    multiplexer, with no pulse at its output shorter than half a ``clk_a``
    period;
@@ -421,8 +434,9 @@ between a change of ``mb_rate_sel`` and its ``mb_rate_ack``. No word is sent
 between those two events either. The block synchronizes ``mb_rate_ack`` in
 the core clock. ``mb_rate_sel`` changes on the new clock while the matcher
 still runs on the old one, so the matcher must synchronize it too. The
-matcher acknowledges within 64 cycles of its new clock, which the stop
-allowance of section 6.4 includes.
+matcher acknowledges within 64 cycles of its new clock, counted from the core
+clock edge that changes ``mb_rate_sel``, with its own synchronizer and clock
+move included. The stop of section 12.3 takes this slowest acknowledge.
 
 6.3 Framer
 ----------
@@ -436,12 +450,13 @@ directions the core's client capacity is then at least the arrival rate.
 -----------------------------
 
 Once the superframe in progress is sent, a switch stops reading for the credit
-return, the clock change and the matcher's acknowledge. The columns that
-arrive meanwhile stay in the buffer and are recovered at the profile's 100 ppm
-recovery margin (section 12.3). Software must leave at least 1 ms between
-switches. The interval counts from the later of the last switch and the last
-release of ``rst_otn_n`` or ``rst_core_n``. BUF_START plus the backlog of one
-switch must stay below 128 words.
+return, the clock move, the matcher's acknowledge and the restart, at most
+119.3 ns (section 12.3). The columns that arrive meanwhile stay in the buffer
+and are recovered at the profile's 100 ppm recovery margin. Software must
+leave at least 1 ms between switches. The interval counts from the later of
+the last switch and the last release of ``rst_otn_n`` or ``rst_core_n``.
+BUF_START must be at most 44 words, so that the level of a start and the
+backlog of one switch fit in the buffer (section 12.3).
 
 7 Resets
 ========
@@ -460,16 +475,22 @@ rst_otn_n      Ingress and the buffer are reset as one group. Both pointers
                5.1), then stalls on the empty buffer and continues with the
                first column written after the release.
 rst_core_n     The core, the credit counter, the buffer pointers and ingress
-               are reset. Buffered columns are lost. ``mb_valid`` is 0 and
-               ``mb_credit`` is ignored. The core clock keeps running on the
-               source that CTRL.RATE_SEL names. After the release the core
-               restarts as from a RUN rise if RUN is 1.
+               are reset, and the core takes its credit limit from
+               CREDIT_MAX (section 5.3). Buffered columns are lost.
+               ``mb_valid`` is 0 and ``mb_credit`` is ignored. The core
+               clock keeps running on the source that CTRL.RATE_SEL names.
+               After the release the core restarts as from a RUN rise if RUN
+               is 1.
 presetn        The registers take their reset values and the counter copies
-               read 0. RUN falls, so the core stops at the end of the
-               superframe in progress. ``pready`` is 0 while the APB logic
-               is in reset. If the core was in FUNC_LO, the reset value of
-               RATE_SEL requests a switch to FUNC_HI, which runs as in
-               section 6.1 and ends with SWITCH_DONE.
+               read 0. The core keeps its credit limit. RUN falls, so the
+               core stops at the end of a superframe. ``pready`` is 0 while
+               the APB logic is in reset. If the core was in FUNC_LO, the
+               reset value of RATE_SEL requests a switch to FUNC_HI, which
+               runs as in section 6.1 and ends with SWITCH_DONE. If the
+               switch ends while ``presetn`` is low, SWITCH_DONE is set
+               after the release. SWITCH_DONE is not set after a
+               ``presetn`` in FUNC_HI, after a ``presetn`` during which
+               ``rst_core_n`` was low, or after the power-up reset.
 =============  ==============================================================
 
 ``rst_otn_n`` clears TAG_ERR_COUNT and OVF_COUNT, and ``rst_core_n`` clears
@@ -517,7 +538,13 @@ tag error and overflow on one column          both counters incremented
 event set and cleared in one cycle            the event stays set
 buffer word written and read near one time    a word is read only after its write pointer
                                               has passed the synchronizer, never partly
-credit at CREDIT_MAX                          dropped, CREDIT_OVF set
+credit with the count at the credit limit     dropped, CREDIT_OVF set
+several UNDERFLOW or CREDIT_OVF events        the event is set once
+between two handshakes of their crossing
+CREDIT_MAX write near the release of          taken at that release if it takes effect
+``rst_core_n``                                before it, not allowed within two core
+                                              cycles after it, otherwise taken at the
+                                              next release (section 5.3)
 RUN write during a switch                     accepted, and RUN acts once the switch completes
 event set near an IRQ_STATUS read (1.1)       returned if set before the edge that ends the
                                               setup phase, otherwise returned by the next read
@@ -633,15 +660,21 @@ clk_otn            core            Gray write pointer                   two-flop
 core               clk_otn         Gray read pointer                    two-flop synchronizer per bit     800 ps
 pclk               core            RUN, RATE_SEL request                two-flop synchronizer             1,000 ps
 pclk               core            profile registers, ALIGN,            held stable, loaded into          1,000 ps
-                                   CREDIT_MAX, BUF_START                shadows by the synchronized
+                                   BUF_START                            shadows by the synchronized
                                                                         request
+pclk               core            CREDIT_MAX                           held stable, loaded while the     1,000 ps
+                                                                        core reset is asserted
 clk_otn            pclk            TAG_ERR_COUNT, OVF_COUNT             counted at the source, copied     1,000 ps
                                                                         by request and acknowledge
 core               pclk            SF_COUNT                             counted at the source, copied     1,000 ps
                                                                         by request and acknowledge
-pclk               clk_otn, core   acknowledge of the count copies      two-flop synchronizer             1,000 ps
-core               pclk            UNDERFLOW, CREDIT_OVF                pulse synchronizer                1,000 ps
-core               pclk            RUNNING, ACTIVE_SEL                  two-flop synchronizer             1,000 ps
+pclk               clk_otn, core   request of the count copies and of   two-flop synchronizer             1,000 ps
+                                   the event handshakes
+core               pclk            UNDERFLOW, CREDIT_OVF                held at the source until pclk     1,000 ps
+                                                                        takes it, by request and
+                                                                        acknowledge
+core               pclk            RUNNING, ACTIVE_SEL, released core   two-flop synchronizer             1,000 ps
+                                   reset
 core               clk_a, clk_b    clock select                         synchronizers in core_clock       1,000 ps
 clk_a, clk_b       clk_b, clk_a    cross-coupled gate disables          two-flop synchronizer             1,000 ps
 rst_core_n         core, clk_a,    reset assertion and release          reset synchronizer in each        1,000 ps
@@ -659,6 +692,13 @@ latency. Qualified data reach their shadow registers before the request that
 loads them, because the request spends at least one more receiving cycle in
 its synchronizer. The bound on the resets makes all synchronizers of one
 reset see it assert within a cycle of each other.
+
+UNDERFLOW and CREDIT_OVF each set a pending flag in the core. The
+handshake runs without pause. Each request from ``pclk`` moves the pending
+flag into a held flag, which stays still until the next acknowledge, and
+``pclk`` sets the event when the acknowledge returns with the held flag set.
+Several events between two handshakes therefore set the bit once, and no
+event is lost.
 
 ``mb_rate_ack`` is a port on the egress clock with the budgets of section 12.4,
 and it is also passed through a two-flop synchronizer, because the matcher
@@ -968,30 +1008,68 @@ core stalls on the empty buffer (section 5.2).
 12.3 Buffer depth and start level
 ---------------------------------
 
-After the last word of the superframe in progress, a rate switch stops reading
-for the credit return, the clock change and the matcher's acknowledge. This
-stop is taken as 30 ns. Section 6.2 sets no time for the matcher's
-acknowledge, so the figure is an allowance. The columns that arrive during the stop,
-and their recovery at 100 ppm of the share, are given below.
+A rate switch stops the core from taking client bits, from the last word of
+the superframe in progress leaving P1 to the first word of the new superframe
+leaving P1. The steps of this stop are given below in cycles of the old and
+the new core clock. The matcher returns each credit 13 cycles after it samples
+the word, the round trip that the reset CREDIT_MAX of 16 covers (section
+12.4), and acknowledges on the 64th cycle of its new clock (section 6.2).
 
-==========  ===============  =================  ================
-Rate        Columns per ns   Backlog in 30 ns   Recovery time
-==========  ===============  =================  ================
-OTUC4       0.822            about 25 columns   0.30 ms
-OTUC3       0.617            about 18.5         0.30 ms
-                             columns
-==========  ===============  =================  ================
+=================================================  ==============  =========  =========
+Step                                               Cycles          HI to LO   LO to HI
+=================================================  ==============  =========  =========
+Last word from P1 through P2 to P4 and egress,     4 old           4.0 ns     5.1 ns
+sampled by the matcher
+Its credit returned and sampled by the block       13 old          13.0 ns    16.6 ns
+Credit count at the limit, clock select changed    2 old           2.0 ns     2.6 ns
+Old gate closes (select synchronizer and enable)   3 old           3.0 ns     3.8 ns
+New gate opens (synchronizer of the old enable,    4 new           5.1 ns     4.0 ns
+enable), first pulse of the new clock
+Enable synchronized into the core,                 2 new           2.6 ns     2.0 ns
+``mb_rate_sel`` changed
+Matcher's acknowledge                              64 new          81.9 ns    64.0 ns
+``mb_rate_ack`` synchronizer, RUN restored         2 new           2.6 ns     2.0 ns
+First word of the new superframe through P0 and    4 new           5.1 ns     4.0 ns
+P1
+Stop                                               22 old, 76 new  119.3 ns   104.2 ns
+Columns arriving at the OTUC3 rate (0.617 per ns)                  73.6       64.2
+=================================================  ==============  =========  =========
 
 With the framer order of section 6.3, columns arrive at the OTUC3 rate during
-a switch in either direction. The OTUC4 figure bounds a stop at the full rate.
-The interval of section 6.4 is about three recovery times.
+a switch in either direction, so a switch to FUNC_LO adds at most 74 columns
+to the buffer and a switch to FUNC_HI at most 65. A matcher that takes longer
+to return a credit, with a larger CREDIT_MAX, lengthens the stop by its extra
+cycles.
 
-The backlog adds to the words held when the switch begins. Right after a
-start these are the start level, and later fewer, because the core reads
-faster than the columns arrive. BUF_START plus 25
-words must stay below 128, so BUF_START can be at most 102. The reset start
-level of 64 leaves 39 words spare, and a stop at the OTUC4 rate could grow to
-about 76 ns before a switch at the start level overflows.
+The backlog adds to the words held when the switch begins. After a start these
+are at most the start level, because the core reads at least as fast as the
+columns arrive. From the ``clk_otn`` edge that takes the column that completes
+BUF_START words, the write and the Gray write pointer take 2 ``clk_otn``
+cycles, the pointer's synchronizer, its binary register and the fill register
+4 core cycles, the start check 1 and the first word 4 more to leave P1. These
+2 ``clk_otn`` and 9 core cycles are 11.2 ns in FUNC_HI and 13.7 ns in FUNC_LO,
+in which 9.2 columns arrive at the OTUC4 rate in FUNC_HI and 8.5 at the OTUC3
+rate in FUNC_LO. The core therefore runs at most 10 words above BUF_START
+after a start, and since its capacity lies only about 200 ppm above the share,
+the level falls only slowly from there.
+
+The worst case is a switch to FUNC_LO that begins at the level of a start in
+FUNC_HI at the OTUC4 share. BUF_START plus 10 and 74 words must then fit in
+the 128 words of the buffer, so BUF_START can be at most 44. A switch to
+FUNC_HI needs 9 and 65 words. The reset value of 32 words leaves 12 words
+spare. The four words that the core has read ahead during the stop are left
+out of this count, and they cover the lag of the read pointer into ``clk_otn``
+once reading resumes.
+
+The backlog is recovered at the margin of the profile above the share less
+the clock offset, at least 100 ppm (section 2.5). At 100 ppm a switch to
+FUNC_LO is recovered in 1.2 ms at the OTUC3 share, and a switch to FUNC_HI in
+0.79 ms at the OTUC4 share. The reset profiles leave 126 ppm in FUNC_LO and
+114 ppm in FUNC_HI after an offset of 100 ppm, which recovers the two backlogs
+in 0.95 ms and 0.69 ms, within the interval of section 6.4. With a profile
+that leaves only 100 ppm, about 12 columns of a switch to FUNC_LO remain after
+1 ms. The switch back to FUNC_HI that can then follow needs 10 words fewer
+than the worst case, and the reset BUF_START leaves 12 more.
 
 12.4 Credit loop and timing budgets
 -----------------------------------
