@@ -7,7 +7,7 @@
     {"port": "clk_b",    "period_ns": 1.28,  "target_ns": 1.28},
     {"port": "clk_otn",  "period_ns": 1.111, "target_ns": 1.111},
     {"port": "pclk",     "period_ns": 5.0,   "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null,  "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0,  "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
