@@ -245,7 +245,8 @@ releasing them are given below.
 * A reset of one domain alone leaves the other domains running, with the
   effects given in section 7.
 * A reset pulse must last at least four cycles of the slowest clock of
-  every domain that it reaches.
+  every domain that it reaches. For ``rst_core_n``, which also reaches
+  ``pclk``, that is four ``pclk`` cycles (20 ns).
 
 7 Test
 ======

@@ -618,7 +618,8 @@ Pins                               Rule
 ``rst_core_n``, ``rst_otn_n``,     Asynchronous, active low. Released through a synchronizer in each
 ``presetn``                        domain that they reach. A pulse lasts at least four cycles of the
                                    slowest clock of those domains, and those clocks run while it is
-                                   low. The synchronizers' outputs are held inactive while
+                                   low. ``rst_core_n`` also reaches ``pclk``, so it lasts at least
+                                   20 ns. The synchronizers' outputs are held inactive while
                                    ``test_mode`` is 1.
 ``test_mode``                      Static: 0 in FUNC_HI and FUNC_LO, 1 in SHIFT and CAPTURE. Changes
                                    only while ``rst_core_n``, ``rst_otn_n`` and ``presetn`` are all

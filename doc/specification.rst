@@ -498,7 +498,8 @@ all three counts. The copy of a cleared count that was not 0 sets TAG_ERR or
 OVERFLOW (section 4.4).
 
 A reset pulse must last at least four cycles of the slowest clock of every
-domain that it reaches. A ``rst_core_n`` pulse during a switch abandons the
+domain that it reaches. ``rst_core_n`` also reaches ``pclk`` (section 9.5),
+so it lasts at least four ``pclk`` cycles (20 ns). A ``rst_core_n`` pulse during a switch abandons the
 switch. The core leaves reset on the source that CTRL.RATE_SEL names, with
 ``mb_rate_sel`` and ACTIVE_SEL equal to it, if the RATE_SEL write takes effect
 at least one core cycle (1.0 ns in FUNC_HI, 1.28 ns in FUNC_LO) before the
@@ -1059,7 +1060,15 @@ the 128 words of the buffer, so BUF_START can be at most 44. A switch to
 FUNC_HI needs 9 and 65 words. The reset value of 32 words leaves 12 words
 spare. The four words that the core has read ahead during the stop are left
 out of this count, and they cover the lag of the read pointer into ``clk_otn``
-once reading resumes.
+once reading resumes. The testbench's ``switch`` run switches with this
+matcher from the level of a start at the reset BUF_START and measures at the
+ports at most 110 columns held in the block (buffer, read-ahead and pipeline)
+in a switch to FUNC_LO and 106 in a switch to FUNC_HI, with no column dropped.
+
+The bound holds for a core that starts with at most BUF_START words waiting.
+Columns that collect while RUN is 0 (up to 132, section 5.1) keep the level
+above it, and they are recovered only at the margin of the profile, so a
+switch before they are recovered can overflow the buffer.
 
 The backlog is recovered at the margin of the profile above the share less
 the clock offset, at least 100 ppm (section 2.5). At 100 ppm a switch to
