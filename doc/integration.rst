@@ -208,7 +208,8 @@ Matcher     Resets its credit state with ``rst_core_n``, then grants exactly
             the credit limit that the core took at that release, which is the
             value of CREDIT_MAX at the release, the first credit no earlier
             than the 8th core edge after it. Returns one credit per word
-            taken in (section 5.3).
+            taken in, within 13 core cycles of sampling it (sections 5.3 and
+            6.2).
 Matcher     Moves its egress clock to the one that ``mb_rate_sel`` names, then
             sets ``mb_rate_ack`` to the same value within 64 cycles of its new
             clock, counted from the core clock edge that changes
@@ -220,13 +221,16 @@ Matcher     Holds an input buffer sized for a credit loop of 11 core cycles
             (section 5.4).
 Software    Leaves at least 1 ms between rate switches, counted from the later
             of the last switch and the last release of ``rst_otn_n`` or
-            ``rst_core_n``, and keeps BUF_START at 44 words or less (section
-            6.4). Changes the profile registers, ALIGN_LO, ALIGN_HI and
-            BUF_START only while the core is stopped, or after SWITCH_DONE
-            (section 4.3). A CREDIT_MAX write takes effect at the release of
-            the next core reset if it completes before that release, and is
-            not allowed in the two core cycles after it (section 5.3). The
-            matcher must then be set to grant the same number.
+            ``rst_core_n``, waits 1.25 ms after a RUN rise that finds more
+            than BUF_START words waiting before it requests a switch, and
+            keeps BUF_START at 38 words or less (section 6.4). Changes the
+            profile registers, ALIGN_LO, ALIGN_HI and BUF_START only while
+            the core is stopped, or after SWITCH_DONE (section 4.3). Writes
+            neither RATE_SEL nor CREDIT_MAX from 10 ns before to 10 ns after
+            the release of ``rst_core_n`` (section 7). A CREDIT_MAX write
+            takes effect at the release of the next core reset, and holds 1
+            to 31 by then (section 5.3). The matcher must then be set to
+            grant the same number.
 ==========  ===================================================================
 
 6 Reset Release
@@ -247,6 +251,9 @@ releasing them are given below.
 * A reset pulse must last at least four cycles of the slowest clock of
   every domain that it reaches. For ``rst_core_n``, which also reaches
   ``pclk``, that is four ``pclk`` cycles (20 ns).
+* After power-up and after ``test_mode`` falls, all three resets stay low
+  for at least 30 ns with every clock running, and ``rst_core_n`` is
+  released no earlier than ``presetn`` (section 7).
 
 7 Test
 ======

@@ -194,9 +194,9 @@ Offset   Register        Bits     Field         Access  Reset
 =======  ==============  =======  ============  ======  =============
 0x000    CTRL            0        RUN           RW      0
 0x000    CTRL            1        RATE_SEL      RW      0
-0x004    STATUS          0        RUNNING       RO      0
-0x004    STATUS          1        ACTIVE_SEL    RO      0
-0x004    STATUS          2        SWITCHING     RO      0
+0x004    STATUS          0        RUNNING       RO      core
+0x004    STATUS          1        ACTIVE_SEL    RO      core
+0x004    STATUS          2        SWITCHING     RO      core
 0x008    EVENTS          0        TAG_ERR       W1C     0
 0x008    EVENTS          1        OVERFLOW      W1C     0
 0x008    EVENTS          2        UNDERFLOW     W1C     0
@@ -230,6 +230,11 @@ Offset   Register        Bits     Field         Access  Reset
 0x04C    IRQ_STATUS      5        SWITCH_DONE   RO      0
 =======  ==============  =======  ============  ======  =============
 
+STATUS has no reset value of its own ("core" above). It reads the state of
+the core through synchronizers, which is 0 after the power-up reset, while
+after a ``presetn`` alone it can read 1 in every field as the core finishes
+its superframe and switches to FUNC_HI (section 8 of this sheet).
+
 The alignment word is sent with ALIGN[0] first. The profile registers,
 ALIGN_LO, ALIGN_HI and BUF_START are read by the core when it starts and when
 it begins a rate switch, so software changes them only while the core is
@@ -253,26 +258,30 @@ copy after ``presetn`` only loads the register.
 Several UNDERFLOW or CREDIT_OVF events that come between two handshakes of
 their crossing set the bit once. The latencies between the registers and the
 core are given below. A CTRL write counts from the ``pclk`` edge that ends its
-access phase, and "core" cycles are those of the selected core clock.
+access phase, and "core" cycles are those of the selected core clock. Each
+figure includes the path bound of every crossing on the way, up to 1.0 ns
+each (section 9.5).
 
-==========================================  ==========================================  =======================
+==========================================  ==========================================  ==========================
 From                                        To                                          Within
-==========================================  ==========================================  =======================
-CTRL write with RUN 1                       core waits for the start level              4 core cycles
+==========================================  ==========================================  ==========================
+CTRL write with RUN 1, outside a switch     core waits for the start level              4 core cycles and 1.0 ns
                                             (section 5.2)
-CTRL write with RUN 1, start level met      first word sampled by the matcher           13 core cycles
+CTRL write with RUN 1, start level met      first word sampled by the matcher           13 core cycles and 1.0 ns
 and a credit held
-CTRL write with RUN 0 or a new RATE_SEL     core takes the stop or the switch request   3 core cycles
-Core edge on which the matcher samples      STATUS.RUNNING reads 0                      2 ``pclk`` cycles
-the last word
-Change of ACTIVE_SEL in the core (step 7    STATUS.ACTIVE_SEL and SWITCHING             2 ``pclk`` cycles
-of section 7.1 of this sheet)
-Change of ACTIVE_SEL in the core            EVENTS.SWITCH_DONE set                      3 ``pclk`` cycles
-Core edge that samples a dropped credit,    EVENTS.CREDIT_OVF or UNDERFLOW set          6 ``pclk`` cycles and
-or that ends the first cycle of a stall                                                 5 core cycles (36.4 ns)
+CTRL write with RUN 0 or a new RATE_SEL     core takes the stop or the switch request   3 core cycles and 1.0 ns
+Core edge on which the matcher samples      STATUS.RUNNING reads 0                      2 ``pclk`` cycles and
+the last word                                                                           1.0 ns
+Change of ACTIVE_SEL in the core (step 7    STATUS.ACTIVE_SEL and SWITCHING             2 ``pclk`` cycles and
+of section 7.1 of this sheet)                                                           1.0 ns
+Change of ACTIVE_SEL in the core            EVENTS.SWITCH_DONE set                      3 ``pclk`` cycles and
+                                                                                        1.0 ns
+Core edge that samples a dropped credit,    EVENTS.CREDIT_OVF or UNDERFLOW set          6 ``pclk`` cycles, 5 core
+or that ends the first cycle of a stall                                                 cycles and 3.0 ns
+                                                                                        (39.4 ns)
 Change of a count                           its register                                24 ``pclk`` cycles
 Event set                                   ``irq`` (with its enable)                   1 ``pclk`` cycle
-==========================================  ==========================================  =======================
+==========================================  ==========================================  ==========================
 
 RUN and RATE_SEL each pass a two-flop synchronizer into the core, which takes
 a stop or a switch request on the next edge and a RUN rise one edge later. A
@@ -282,7 +291,10 @@ and SWITCH_DONE is set on the next edge. UNDERFLOW and CREDIT_OVF take 2 core
 cycles from the credit or stall to their pending flag in the core. A pending
 flag that just missed a handshake then waits for that handshake's acknowledge
 to reach ``pclk`` (3 ``pclk`` cycles), for the next request to reach the core
-(3 core cycles) and for its own acknowledge to return (3 ``pclk`` cycles).
+(3 core cycles) and for its own acknowledge to return (3 ``pclk`` cycles),
+three crossings in all. A RUN rise written during a switch acts at step 7 of
+section 7.1 of this sheet. The 24 ``pclk`` cycles of a count copy already
+cover the bounds of its crossings.
 
 4.4 Interrupt status
 --------------------
@@ -313,10 +325,11 @@ reset. A mismatch is counted in TAG_ERR_COUNT, and the column is still
 written. Columns can arrive while RUN is 0 and wait in the buffer.
 
 A column taken on a ``clk_otn`` edge counts in the buffer fill and can be
-read by the core within two ``clk_otn`` cycles and four core cycles of that
-edge: the write and the Gray write pointer take the two ``clk_otn`` cycles,
-and the pointer's synchronizer, its binary register and the read-ready
-register the four core cycles.
+read by the core within two ``clk_otn`` cycles, four core cycles and 0.8 ns
+of that edge: the write and the Gray write pointer take the two ``clk_otn``
+cycles, the pointer's crossing up to 0.8 ns (section 9.5), and the pointer's
+synchronizer, its binary register and the read-ready register the four core
+cycles.
 
 6 Egress and Credits
 ====================
@@ -342,14 +355,17 @@ spends one. The block's count is 0 after a core reset and at most the credit
 limit. A credit that would take it above the limit is dropped and sets
 CREDIT_OVF. The core takes its credit limit from CREDIT_MAX in every core
 cycle of its reset and holds it until the next core reset, so a CREDIT_MAX
-write takes effect at the release of the next core reset. A write that takes
-effect before the release of ``rst_core_n`` is taken at that release. A write
-within two core cycles after the release is not allowed, and a later one
-waits for the next core reset. A ``presetn`` alone leaves the limit as it is.
+write takes effect at the release of the next core reset. No write is allowed
+from 10 ns before to 10 ns after the release of ``rst_core_n`` (section 8 of
+this sheet). A ``presetn`` alone leaves the limit as it is. Software writes
+CREDIT_MAX 1 to 31 before a core reset, because the CTRL check tests the
+register and not the limit. Section 5.3 gives what a limit of 0 does.
 
 After ``rst_core_n`` is released, the matcher must grant exactly the credit
 limit, the number that CREDIT_MAX held at that release, and then returns one
-credit for each word that it takes in.
+credit for each word that it takes in, within 13 core cycles of sampling it.
+A slower return lengthens the stop of a rate switch, and its backlog, by the
+extra cycles (section 12.3).
 
 6.3 Credit loop
 ---------------
@@ -391,11 +407,11 @@ ports and registers are given below.
 Step  Ports and registers
 ====  =================================================================
 1     STATUS.SWITCHING reads 1 from the write of CTRL.RATE_SEL.
-2     The core takes the request within 3 core cycles of the write. The
-      words that it has already formed, up to seven, are sent against
-      credits, under the old profile, on the old clock, and the superframe
-      of the last of them is completed. With short superframes these words
-      are more superframes.
+2     The core takes the request within 3 core cycles and 1.0 ns of the
+      write. The words that it has already formed, up to seven, are sent
+      against credits, under the old profile, on the old clock, and the
+      superframe of the last of them is completed. With short
+      superframes these words are more superframes.
 3     After the last word of that superframe, ``mb_valid`` stays 0 and
       the block waits until every credit has returned (its count equals
       the credit limit).
@@ -413,13 +429,19 @@ Step  Ports and registers
       ACTIVE_SEL changes in the core within 3 core cycles of the change of
       ``mb_rate_ack``. STATUS.ACTIVE_SEL then shows the new select,
       SWITCHING falls and SWITCH_DONE is set (section 4.3 of this sheet).
-      If RUN is 1, the first word of a new superframe, with the new profile
-      and rate ID, from the next client bit, is sampled by the matcher
-      within 11 core cycles of the change of ``mb_rate_ack``.
+      If RUN is 1 and was 1 when the core took the request, the first
+      word of a new superframe, with the new profile and rate ID, from
+      the next client bit, is sampled by the matcher within 11 core
+      cycles of the change of ``mb_rate_ack``.
 ====  =================================================================
 
 With RUN at 0 the switch runs steps 1 and 3 to 7 only. A switch loses and
-repeats no client column.
+repeats no client column. If RUN was 0 when the core took the request and is
+1 at step 7, the core starts as after a RUN rise and waits for BUF_START
+(section 5.2), and if RUN is 0 at step 7 it stops. A switch that the core has
+taken always runs to its end, unless ``rst_core_n`` abandons it. A
+``presetn`` that meets a switch to FUNC_LO therefore lets it complete, and
+the core then switches back to FUNC_HI (section 8 of this sheet).
 
 Note that ``mb_rate_sel`` changes on the new clock while the matcher still
 runs on the old one. The matcher therefore takes it as an asynchronous
@@ -431,8 +453,9 @@ input.
 The framer keeps sending columns during a switch. It lowers its column rate to
 the OTUC3 share before software requests a switch from FUNC_HI to FUNC_LO, and
 raises it to the OTUC4 share only after SWITCH_DONE of a switch from FUNC_LO
-to FUNC_HI. Software leaves at least 1 ms between switches and keeps BUF_START
-at 44 words or less (section 6.4).
+to FUNC_HI. Software leaves at least 1 ms between switches, waits 1.25 ms
+after a RUN rise that finds more than BUF_START words waiting before it
+requests a switch, and keeps BUF_START at 38 words or less (section 6.4).
 
 8 Resets
 ========
@@ -460,11 +483,14 @@ rst_core_n    ``mb_valid`` is 0, ``mb_credit`` is      Credits are counted from 
                                                        RUN rise.
 presetn       ``pready`` is 0. The registers take      An access in the first ``pclk`` cycle with
               their reset values and the counters      ``pready`` high completes. The first count
-              read 0. The core keeps its credit        copy only loads its register. If the core
-              limit. RUN falls, so the core stops at   was in FUNC_LO, SWITCH_DONE is set when
-              the end of a superframe. If the core     the switch ends, and at the release if it
-              was in FUNC_LO, a switch to FUNC_HI      ended before it. None is set after a
-              begins.                                  ``presetn`` in FUNC_HI, one during which
+              read 0. UNDERFLOW and CREDIT_OVF         copy only loads its register. If
+              events that wait in the core are         STATUS.ACTIVE_SEL was 1 on a ``pclk`` edge
+              cleared. The core keeps its credit       of the reset (FUNC_LO), SWITCH_DONE is set
+              limit. RUN falls, so the core stops at   when the switch ends, or on the third
+              the end of a superframe. If the core     ``pclk`` edge after the release if it
+              was in FUNC_LO, a switch to FUNC_HI      ended before, so the first read after the
+              begins.                                  release returns it as 0. None is set after
+                                                       a ``presetn`` in FUNC_HI, one during which
                                                        ``rst_core_n`` was low, or the power-up
                                                        reset.
 ============  =======================================  ==========================================
@@ -472,23 +498,26 @@ presetn       ``pready`` is 0. The registers take      An access in the first ``
 The buffer is reset as one group. While either ``rst_otn_n`` or
 ``rst_core_n`` is low, and until both releases have passed their
 synchronizers, no column is taken and the core reads nothing. The buffer
-takes columns within two core cycles and four ``clk_otn`` cycles of the
-later release of ``rst_otn_n`` and ``rst_core_n`` (7.0 ns in FUNC_LO): the
-core's reset synchronizer takes the two core cycles, and the synchronizer of
-its released state into ``clk_otn`` and the ready register three of the
-``clk_otn`` cycles, after which the next edge takes a column. The matcher
-resets its own credit state with ``rst_core_n``.
+takes columns within two core cycles, four ``clk_otn`` cycles and 2.0 ns of
+the later release of ``rst_otn_n`` and ``rst_core_n`` (9.0 ns in FUNC_LO):
+the reset path takes up to 1.0 ns and the core's reset synchronizer the two
+core cycles, and the crossing of its released state into ``clk_otn`` up to
+1.0 ns, its synchronizer and the ready register three of the ``clk_otn``
+cycles, after which the next edge takes a column. The matcher resets its own
+credit state with ``rst_core_n``.
 
 ``rst_otn_n`` clears TAG_ERR_COUNT and OVF_COUNT, and ``rst_core_n`` clears
 all three counts. The copy of a cleared count that was not 0 sets TAG_ERR or
 OVERFLOW (section 4.4).
 
-The core leaves a reset on the source that CTRL.RATE_SEL names, with
-``mb_rate_sel`` and ACTIVE_SEL equal to it, if the RATE_SEL write takes
-effect at least one core cycle (1.0 ns in FUNC_HI, 1.28 ns in FUNC_LO) before
-the release of ``rst_core_n``. A later write can instead request a switch
-after the release (section 6.1), and a write after the release always
-does.
+After power-up and after ``test_mode`` falls, all three resets stay low for
+at least 30 ns with every clock running, and ``rst_core_n`` is released no
+earlier than ``presetn`` (section 7). No RATE_SEL or CREDIT_MAX write may
+take effect from 10 ns before to 10 ns after the release of ``rst_core_n``.
+A RATE_SEL write before that window sets the source on which the core leaves
+reset, with ``mb_rate_sel`` and ACTIVE_SEL equal to it, and one after it
+requests a switch (section 6.1). A CREDIT_MAX write before it sets the
+credit limit, and one after it waits for the next core reset.
 
 9 Concurrent Requests
 =====================
@@ -503,12 +532,11 @@ Case                                       Outcome
 CTRL write that changes RATE_SEL while     refused with ``pslverr``, CTRL unchanged, PROG_ERR set
 SWITCHING is 1
 CTRL write that changes RUN during a       accepted if it passes the checks of section 4.3, and RUN
-switch                                     acts once the switch completes
+switch                                     acts at step 7 of section 7.1 of this sheet
 Profile, ALIGN or BUF_START write while    not allowed, because the core takes them only when it
 the core reads them                        starts or begins a switch (section 4.3)
-CREDIT_MAX write near the release of       taken at that release if it takes effect before it, not
-``rst_core_n``                             allowed within two core cycles after it, otherwise
-                                           taken at the next release (section 5.3)
+RATE_SEL or CREDIT_MAX write near the      not allowed from 10 ns before to 10 ns after the release
+release of ``rst_core_n``                  (section 8 of this sheet)
 Credit in the cycle in which a word is     both counted, so the count is unchanged
 sent
 Credit with the count at the credit limit  dropped, CREDIT_OVF set

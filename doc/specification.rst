@@ -192,7 +192,7 @@ The registers are listed below with the release that added each.
 Offset   Name            Access  Reset            Function                              Release
 =======  ==============  ======  ===============  ====================================  =======
 0x000    CTRL            RW      0x0000_0000      RUN, RATE_SEL                         1.0
-0x004    STATUS          RO      0x0000_0000      RUNNING, ACTIVE_SEL, SWITCHING        1.0
+0x004    STATUS          RO      core state       RUNNING, ACTIVE_SEL, SWITCHING        1.0
 0x008    EVENTS          W1C     0x0000_0000      sticky event flags                    1.0
 0x00C    IRQ_EN          RW      0x0000_0000      interrupt enable per event            1.0
 0x010    ALIGN_LO        RW      0x2828_5AA5      alignment word bits 31:0              1.0
@@ -216,6 +216,11 @@ Offset   Name            Access  Reset            Function                      
 In release 1.0 the map ends at SF_COUNT, so an access to 0x04C completes
 with ``pslverr`` high. From release 1.1 the map ends at IRQ_STATUS, and
 0x050 is the lowest unmapped offset.
+
+STATUS has no reset value of its own. It reads the state of the core through
+synchronizers, so it reads 0 after the power-up reset, but after a
+``presetn`` alone it can read RUNNING, ACTIVE_SEL and SWITCHING as 1 while
+the core finishes its superframe and the switch to FUNC_HI runs (section 7).
 
 4.2 Fields
 ----------
@@ -350,8 +355,8 @@ client bit is lost or repeated, and the core resumes when the next column is
 in the buffer. UNDERFLOW is set once, when a stall on the empty buffer begins.
 
 When RUN falls, the core stops at the end of a superframe. The core takes the
-fall within three core cycles of the CTRL write (Romblon-PSF Interface Sheet,
-section 4.3). It then still sends the words that its pipeline has already
+fall within three core cycles and 1.0 ns of the CTRL write (Romblon-PSF
+Interface Sheet, section 4.3). It then still sends the words that its pipeline has already
 formed, up to seven, and completes the superframe of the last of them. With
 superframes shorter than seven words, these words are further superframes.
 STATUS.RUNNING falls once the last word is sent. A later RUN rise starts a new
@@ -367,13 +372,23 @@ unchanged. The count saturates at the credit limit. A credit that would take
 it above the limit is dropped and sets CREDIT_OVF.
 
 The core loads its credit limit from CREDIT_MAX in every core cycle of its
-reset and holds it until the next core reset. A CREDIT_MAX write that takes
-effect before the release of ``rst_core_n`` is taken at that release. The
-last reset cycle ends on the second core edge after the release, so a write
-within two core cycles after the release is not allowed, because the core
-can take part of it, and a later write waits for the next core reset. A
-``presetn`` alone sets the register back to 16 and leaves the limit as it
-is.
+reset and holds it until the next core reset. Its last reset cycle ends on
+the second core edge after the release of ``rst_core_n``. A CREDIT_MAX write
+that takes effect at least 10 ns before the release is taken at that
+release, and one at least 10 ns after it waits for the next core reset. No
+write is allowed in between (section 7). A ``presetn`` alone sets the
+register back to 16 and leaves the limit as it is.
+
+Software writes CREDIT_MAX 1 to 31 before a core reset. The CTRL check of
+section 4.3 tests the register, not the limit, so it does not see a limit of
+0 taken at a core reset. The register keeps bits 4:0, so a write of 32 also
+stores 0. With a limit of 0 the count is at the limit at once, and the
+matcher grants no credit. A switch then passes step 3 of section 6.1 at
+once, but a core that has started never sends the words that it forms, so a
+RUN fall or a switch does not complete until the next core reset. A credit
+that meets a waiting word is dropped with CREDIT_OVF but still releases the
+word, and the count wraps to 31, so up to 31 more words follow without
+credits.
 
 After ``rst_core_n`` is released, the matcher must grant exactly the credit
 limit, the number that CREDIT_MAX held at that release. Its first credit must
@@ -417,9 +432,14 @@ from that write until the switch is complete. The core:
 5. sets ``mb_rate_sel`` to the new select, and copies the pending profile
    into the active profile;
 6. waits until ``mb_rate_ack`` equals ``mb_rate_sel``;
-7. reports the new ACTIVE_SEL, and, if RUN is 1, starts a new superframe at
-   the next client bit, without waiting for BUF_START.
+7. reports the new ACTIVE_SEL and, if RUN is 1 and was 1 when the core took
+   the request in step 1, starts a new superframe at the next client bit
+   without waiting for BUF_START.
 
+If RUN was 0 at step 1 and is 1 at step 7, the core starts as after a RUN
+rise and waits for BUF_START (section 5.2). If RUN is 0 at step 7, the core
+stops. Once the core has taken the request, the switch runs to its end
+whatever CTRL then holds, and only ``rst_core_n`` abandons it (section 7).
 SWITCH_DONE is set when STATUS.SWITCHING falls. With RUN at 0 there is no
 superframe in progress, so step 2 is empty, but step 3 still waits for every
 credit. The matcher can still be granting its credits after a core reset, and
@@ -436,7 +456,10 @@ the core clock. ``mb_rate_sel`` changes on the new clock while the matcher
 still runs on the old one, so the matcher must synchronize it too. The
 matcher acknowledges within 64 cycles of its new clock, counted from the core
 clock edge that changes ``mb_rate_sel``, with its own synchronizer and clock
-move included. The stop of section 12.3 takes this slowest acknowledge.
+move included. It returns each credit within 13 core cycles of sampling the
+word. The stop of section 12.3 takes this slowest acknowledge and this
+slowest credit return. A slower return lengthens the stop, and the backlog of
+a switch, by its extra cycles.
 
 6.3 Framer
 ----------
@@ -451,12 +474,14 @@ directions the core's client capacity is then at least the arrival rate.
 
 Once the superframe in progress is sent, a switch stops reading for the credit
 return, the clock move, the matcher's acknowledge and the restart, at most
-119.3 ns (section 12.3). The columns that arrive meanwhile stay in the buffer
+122.3 ns (section 12.3). The columns that arrive meanwhile stay in the buffer
 and are recovered at the profile's 100 ppm recovery margin. Software must
 leave at least 1 ms between switches. The interval counts from the later of
 the last switch and the last release of ``rst_otn_n`` or ``rst_core_n``.
-BUF_START must be at most 44 words, so that the level of a start and the
-backlog of one switch fit in the buffer (section 12.3).
+After a RUN rise that finds more than BUF_START words waiting, software also
+waits 1.25 ms before it requests a switch. BUF_START must be at most 38
+words, so that the level of a start and the backlogs of two switches 1 ms
+apart fit in the buffer (section 12.3).
 
 7 Resets
 ========
@@ -482,39 +507,65 @@ rst_core_n     The core, the credit counter, the buffer pointers and ingress
                After the release the core restarts as from a RUN rise if RUN
                is 1.
 presetn        The registers take their reset values and the counter copies
-               read 0. The core keeps its credit limit. RUN falls, so the
-               core stops at the end of a superframe. ``pready`` is 0 while
-               the APB logic is in reset. If the core was in FUNC_LO, the
-               reset value of RATE_SEL requests a switch to FUNC_HI, which
-               runs as in section 6.1 and ends with SWITCH_DONE. If the
-               switch ends while ``presetn`` is low, SWITCH_DONE is set
-               after the release. SWITCH_DONE is not set after a
-               ``presetn`` in FUNC_HI, after a ``presetn`` during which
-               ``rst_core_n`` was low, or after the power-up reset.
+               read 0. The core half of the UNDERFLOW and CREDIT_OVF
+               handshakes is reset too, so events that wait in the core
+               are cleared. The core keeps its credit limit. RUN falls, so
+               the core stops at the end of a superframe. ``pready`` is 0
+               while the APB logic is in reset. If the core was in FUNC_LO,
+               the reset value of RATE_SEL requests a switch to FUNC_HI,
+               which runs as in section 6.1 and ends with SWITCH_DONE as
+               given below.
 =============  ==============================================================
 
 ``rst_otn_n`` clears TAG_ERR_COUNT and OVF_COUNT, and ``rst_core_n`` clears
 all three counts. The copy of a cleared count that was not 0 sets TAG_ERR or
 OVERFLOW (section 4.4).
 
+For the SWITCH_DONE of a ``presetn``, the core was in FUNC_LO if
+STATUS.ACTIVE_SEL, ACTIVE_SEL as synchronized into ``pclk``, was 1 on a
+``pclk`` edge while the APB logic was in reset. If the switch to FUNC_HI
+ends while ``presetn`` is low, SWITCH_DONE is set on the third ``pclk`` edge
+after the release, which ends the first cycle with ``pready`` high, so a
+read that completes on that edge or the next still returns it as 0. If the
+switch is still running at the release, SWITCH_DONE is set when
+STATUS.SWITCHING falls. SWITCH_DONE is not set after a ``presetn`` in
+FUNC_HI, after a ``presetn`` during which ``rst_core_n`` was low, or after
+the power-up reset. A ``presetn`` that meets a switch to FUNC_LO that the
+core has taken does not stop it (section 6.1). The core completes the
+switch, then sees RATE_SEL 0 and switches back to FUNC_HI with RUN at 0, and
+SWITCH_DONE is set once, as after a ``presetn`` in FUNC_LO.
+
 A reset pulse must last at least four cycles of the slowest clock of every
 domain that it reaches. ``rst_core_n`` also reaches ``pclk`` (section 9.5),
-so it lasts at least four ``pclk`` cycles (20 ns). A ``rst_core_n`` pulse during a switch abandons the
-switch. The core leaves reset on the source that CTRL.RATE_SEL names, with
-``mb_rate_sel`` and ACTIVE_SEL equal to it, if the RATE_SEL write takes effect
-at least one core cycle (1.0 ns in FUNC_HI, 1.28 ns in FUNC_LO) before the
-release of ``rst_core_n``. The core takes RATE_SEL through a two-flop
-synchronizer and keeps the value of its last reset cycle, which is RATE_SEL as
-sampled on the core edge before the first edge that sees the release. A later
-write can instead request a switch after the release (section 6.1), and a
-write after the release always does.
+so it lasts at least four ``pclk`` cycles (20 ns). After power-up and after
+``test_mode`` falls, all three resets stay low for at least 30 ns with every
+clock running, and ``rst_core_n`` is released no earlier than ``presetn``.
+In that time CTRL takes its reset value on the next ``pclk`` edge (6 ns with
+the 1.0 ns reset path), the core clock multiplexer moves to ``clk_a``
+(8.84 ns, section 9.3), the core sets ACTIVE_SEL to 0 on the third ``clk_a``
+edge (3 ns), and STATUS.ACTIVE_SEL follows in two ``pclk`` cycles and 1.0 ns
+(11 ns), 28.8 ns in all. Releasing ``rst_core_n`` no earlier than
+``presetn`` keeps the core reset, as seen in ``pclk``, asserted until the APB
+logic leaves reset, so the power-up reset sets no SWITCH_DONE.
+
+A ``rst_core_n`` pulse during a switch abandons the switch. No RATE_SEL or
+CREDIT_MAX write may take effect from 10 ns before to 10 ns after the
+release of ``rst_core_n``. Before the release this covers the move of the
+multiplexer to the new source, 8.84 ns from the write with its crossings
+(section 9.3). After it the core still loads both registers until its last
+reset cycle, which ends within the 1.0 ns reset path and two core cycles
+(3.56 ns in FUNC_LO). A RATE_SEL write before the window sets the
+source on which the core leaves reset, with ``mb_rate_sel`` and ACTIVE_SEL
+equal to it, and one after the window requests a switch (section 6.1). A
+CREDIT_MAX write before the window sets the credit limit, and one after it
+waits for the next core reset (section 5.3).
 
 ``test_mode`` changes only while ``rst_core_n``, ``rst_otn_n`` and ``presetn``
 are all low. The reset synchronizers' outputs are held inactive in test mode,
 so a domain left out of reset would keep its last scan pattern. A scan load
 can leave both enables of the core clock multiplexer set, so the core clock
-can carry one irregular pulse when ``test_mode`` falls, and the reset keeps
-that pulse from reaching any state.
+can carry one irregular pulse when ``test_mode`` falls, and the 30 ns of reset
+that follow keep that pulse from reaching any state.
 
 While the buffer group is in reset (either ``rst_otn_n`` or ``rst_core_n``
 low, and until both releases have passed the synchronizers), no column is
@@ -542,11 +593,11 @@ buffer word written and read near one time    a word is read only after its writ
 credit with the count at the credit limit     dropped, CREDIT_OVF set
 several UNDERFLOW or CREDIT_OVF events        the event is set once
 between two handshakes of their crossing
-CREDIT_MAX write near the release of          taken at that release if it takes effect
-``rst_core_n``                                before it, not allowed within two core
-                                              cycles after it, otherwise taken at the
-                                              next release (section 5.3)
-RUN write during a switch                     accepted, and RUN acts once the switch completes
+RATE_SEL or CREDIT_MAX write near the         not allowed from 10 ns before to 10 ns after
+release of ``rst_core_n``                     the release (section 7)
+RUN write during a switch                     accepted, and RUN acts after step 7, with or
+                                              without the wait for BUF_START as section
+                                              6.1 gives
 event set near an IRQ_STATUS read (1.1)       returned if set before the edge that ends the
                                               setup phase, otherwise returned by the next read
 EVENTS clear, then IRQ_STATUS read (1.1)      back to back, the cleared bit reads 0
@@ -623,9 +674,11 @@ in place of the core's select. With both clocks running, the enable flops
 then take the select that CTRL.RATE_SEL names within three cycles of the side
 that closes (its select synchronizer and enable flop) followed by three cycles
 of the side that opens (its synchronizer of the other enable and its enable
-flop), 6.84 ns at most. From any power-up or scan state the core clock
-therefore runs on the named source during a core reset, so that the
-synchronous reset of the core takes effect.
+flop), 6.84 ns at most. With the path bounds of the RATE_SEL crossing and of
+the disable crossing (section 9.5), the move takes at most 8.84 ns from the
+CTRL write. From any power-up or scan state the core clock therefore runs on
+the named source during a core reset that lasts as section 7 gives, so that
+the synchronous reset of the core takes effect.
 
 9.4 Modes
 ---------
@@ -663,8 +716,9 @@ pclk               core            RUN, RATE_SEL request                two-flop
 pclk               core            profile registers, ALIGN,            held stable, loaded into          1,000 ps
                                    BUF_START                            shadows by the synchronized
                                                                         request
-pclk               core            CREDIT_MAX                           held stable, loaded while the     1,000 ps
-                                                                        core reset is asserted
+pclk               core            CREDIT_MAX                           loaded in every core reset        1,000 ps
+                                                                        cycle, no write within 10 ns
+                                                                        of the release (section 7)
 clk_otn            pclk            TAG_ERR_COUNT, OVF_COUNT             counted at the source, copied     1,000 ps
                                                                         by request and acknowledge
 core               pclk            SF_COUNT                             counted at the source, copied     1,000 ps
@@ -1012,9 +1066,11 @@ core stalls on the empty buffer (section 5.2).
 A rate switch stops the core from taking client bits, from the last word of
 the superframe in progress leaving P1 to the first word of the new superframe
 leaving P1. The steps of this stop are given below in cycles of the old and
-the new core clock. The matcher returns each credit 13 cycles after it samples
-the word, the round trip that the reset CREDIT_MAX of 16 covers (section
-12.4), and acknowledges on the 64th cycle of its new clock (section 6.2).
+the new core clock, with the path bounds of the three crossings that the
+clock move passes (section 9.5). The matcher returns each credit at most 13
+cycles after it samples the word, the round trip that the reset CREDIT_MAX of
+16 covers (section 12.4), and acknowledges on the 64th cycle of its new clock
+(section 6.2).
 
 =================================================  ==============  =========  =========
 Step                                               Cycles          HI to LO   LO to HI
@@ -1032,53 +1088,61 @@ Matcher's acknowledge                              64 new          81.9 ns    64
 ``mb_rate_ack`` synchronizer, RUN restored         2 new           2.6 ns     2.0 ns
 First word of the new superframe through P0 and    4 new           5.1 ns     4.0 ns
 P1
-Stop                                               22 old, 76 new  119.3 ns   104.2 ns
-Columns arriving at the OTUC3 rate (0.617 per ns)                  73.6       64.2
+Path bounds of the select, disable and enable      3 x 1.0 ns      3.0 ns     3.0 ns
+crossings
+Stop                                               22 old, 76 new  122.3 ns   107.2 ns
+Columns arriving at the OTUC3 rate (0.617 per ns)                  75.4       66.1
 =================================================  ==============  =========  =========
 
 With the framer order of section 6.3, columns arrive at the OTUC3 rate during
-a switch in either direction, so a switch to FUNC_LO adds at most 74 columns
-to the buffer and a switch to FUNC_HI at most 65. A matcher that takes longer
-to return a credit, with a larger CREDIT_MAX, lengthens the stop by its extra
-cycles.
+a switch in either direction, so a switch to FUNC_LO adds at most 76 columns
+to the buffer and a switch to FUNC_HI at most 67.
 
 The backlog adds to the words held when the switch begins. After a start these
 are at most the start level, because the core reads at least as fast as the
 columns arrive. From the ``clk_otn`` edge that takes the column that completes
 BUF_START words, the write and the Gray write pointer take 2 ``clk_otn``
 cycles, the pointer's synchronizer, its binary register and the fill register
-4 core cycles, the start check 1 and the first word 4 more to leave P1. These
-2 ``clk_otn`` and 9 core cycles are 11.2 ns in FUNC_HI and 13.7 ns in FUNC_LO,
-in which 9.2 columns arrive at the OTUC4 rate in FUNC_HI and 8.5 at the OTUC3
-rate in FUNC_LO. The core therefore runs at most 10 words above BUF_START
-after a start, and since its capacity lies only about 200 ppm above the share,
-the level falls only slowly from there.
+4 core cycles, the start check 1 and the first word 4 more to leave P1. With
+the 0.8 ns bound of the pointer crossing, these 2 ``clk_otn`` and 9 core
+cycles are 12.0 ns in FUNC_HI and 14.5 ns in FUNC_LO, in which 9.9 columns
+arrive at the OTUC4 rate in FUNC_HI and 9.0 at the OTUC3 rate in FUNC_LO. The
+core therefore runs at most 10 words above BUF_START after a start, and since
+its capacity lies only about 200 ppm above the share, the level falls only
+slowly from there.
 
-The worst case is a switch to FUNC_LO that begins at the level of a start in
-FUNC_HI at the OTUC4 share. BUF_START plus 10 and 74 words must then fit in
-the 128 words of the buffer, so BUF_START can be at most 44. A switch to
-FUNC_HI needs 9 and 65 words. The reset value of 32 words leaves 12 words
-spare. The four words that the core has read ahead during the stop are left
-out of this count, and they cover the lag of the read pointer into ``clk_otn``
-once reading resumes. The testbench's ``switch`` run switches with this
-matcher from the level of a start at the reset BUF_START and measures at the
-ports at most 110 columns held in the block (buffer, read-ahead and pipeline)
-in a switch to FUNC_LO and 106 in a switch to FUNC_HI, with no column dropped.
+A switch to FUNC_LO that begins at the level of a start in FUNC_HI at the
+OTUC4 share raises the level to BUF_START plus 10 and 75.4 words, and a
+switch to FUNC_HI to BUF_START plus 9 and 66.1 words. The four words that the
+core has read ahead during the stop are left out of this count, and they
+cover the lag of the read pointer into ``clk_otn`` once reading resumes. The
+testbench's ``switch`` run switches with this matcher from the level of a
+start at the reset BUF_START and measures at the ports at most 110 columns
+held in the block (buffer, read-ahead and pipeline) in a switch to FUNC_LO
+and 106 in a switch to FUNC_HI, with no column dropped.
+
+The backlog is recovered at the margin of the profile above the share less
+the clock offset, at least 100 ppm (section 2.5), which is 61.7 columns per
+ms at the OTUC3 share and 82.2 at the OTUC4 share. At 100 ppm a switch to
+FUNC_LO is recovered in 1.22 ms and a switch to FUNC_HI in 0.80 ms. The reset
+profiles leave 126 ppm in FUNC_LO and 114 ppm in FUNC_HI after an offset of
+100 ppm, which recovers the two backlogs in 0.97 ms and 0.71 ms.
+
+The bound on BUF_START comes from two switches 1 ms apart with a profile that
+leaves only 100 ppm. Of the 75.4 columns of a switch to FUNC_LO from the
+level of a start, 13.7 remain after 1 ms, and the switch back to FUNC_HI adds
+66.1. The level then reaches BUF_START plus 89.9 words, 4.5 more than after
+the first switch, so BUF_START can be at most 38, and the reset value of 32
+leaves 6 words spare. FUNC_HI recovers the backlog of a switch to FUNC_HI
+within 1 ms, so the next switch begins from the level of a start again.
 
 The bound holds for a core that starts with at most BUF_START words waiting.
 Columns that collect while RUN is 0 (up to 132, section 5.1) keep the level
-above it, and they are recovered only at the margin of the profile, so a
-switch before they are recovered can overflow the buffer.
-
-The backlog is recovered at the margin of the profile above the share less
-the clock offset, at least 100 ppm (section 2.5). At 100 ppm a switch to
-FUNC_LO is recovered in 1.2 ms at the OTUC3 share, and a switch to FUNC_HI in
-0.79 ms at the OTUC4 share. The reset profiles leave 126 ppm in FUNC_LO and
-114 ppm in FUNC_HI after an offset of 100 ppm, which recovers the two backlogs
-in 0.95 ms and 0.69 ms, within the interval of section 6.4. With a profile
-that leaves only 100 ppm, about 12 columns of a switch to FUNC_LO remain after
-1 ms. The switch back to FUNC_HI that can then follow needs 10 words fewer
-than the worst case, and the reset BUF_START leaves 12 more.
+above it and are recovered only at the margin, hence the wait of section 6.4
+after such a start. In 1.25 ms, 100 ppm recovers 77 columns in FUNC_LO and
+103 in FUNC_HI. 132 words then fall to 55 in FUNC_LO, which leaves room for
+the 66.1 of a switch to FUNC_HI, and to 29 in FUNC_HI, below the 48 words
+(38 plus 10) from which two switches fit.
 
 12.4 Credit loop and timing budgets
 -----------------------------------
