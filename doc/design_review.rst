@@ -556,7 +556,8 @@ below.
        the clock of the last flop, and the target is set again from the
        step count.
      - hold cell check (step table)
-     - open, pending ``hold_cells_scan``
+     - met without the restitch change: 49 scan hold cells against 50 in
+       r15, from the new placement
    * - R2
      - A hold cell between the last flop of a chain and its ``scan_out``
        port is counted as other, not as a scan input.
@@ -577,7 +578,10 @@ below.
        and stops the balance where the latest arrival of a leaf would pass
        the floor by more than the skew target allows.
      - clock latency check
-     - open, 58.5 ps of skew against 72 ps (r12)
+     - open, pending ``clock_skew`` and ``hold_cells``: the skew miss of
+       r15, 77.7 ps at SS against 72 ps, where the north half of the
+       ``u_gearbox.high_clk`` group arrives at 389.3 ps routed and the
+       placement estimate gave 359.3 ps
    * - R4
      - The leaf balance works on the slow corner alone, but the worst skew
        is at FF (58.5 ps in FUNC_LO, against 49.7 ps at SS in every mode).
@@ -636,3 +640,175 @@ which need no hold cell, and the insertion delay, which stays within
 350 +/- 35 ps. The spare cells keep 6 um from the east edge and from the
 notch, where section 15 gave 3 um. The group count of 44 is the same with
 either, and section 15 now gives the figures of the script.
+
+5 Release 1.3 Change Review
+===========================
+
+The change of release 1.3, the five RTL mends and their document changes,
+was reviewed by a reader who had no part in them and saw only the
+requirements, the specification and the interface sheet, with the findings
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 15 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - ``test_mode`` falls with all three resets low, and they rise 1 ns
+       later. CTRL and CREDIT_MAX still hold scan values in the core's last
+       reset cycles, which can also fall on the irregular pulse of the
+       clock multiplexer, so the core can leave reset with a limit of 31
+       against a grant of 16, and the first switch waits at step 3 for
+       ever.
+     - serious
+     - After power-up and after ``test_mode`` falls, all three resets stay
+       low for 30 ns with every clock running, and ``rst_core_n`` rises no
+       earlier than ``presetn`` (section 7, which derives 28.8 ns). The
+       power-up case of a 5.12 ns ``rst_core_n`` pulse does not arise,
+       because section 7 already requires 20 ns, so no longer pulse is
+       needed.
+     - bench apb run (CAPTURE entered and left with all resets low). The
+       short release of the case: none, a rule for the chip.
+     - rule written
+   * - M2
+     - In FUNC_HI the release of ``rst_core_n`` can reach the core's
+       synchronizer 1.0 ns after the port, so the last load of the limit
+       comes up to 3.0 ns after the release. A CREDIT_MAX write at 2.5 ns, allowed by the rule
+       of two core cycles, can load a mix of old and new bits such as 0 or
+       31. The rule of one core cycle before the release for RATE_SEL is
+       shorter than the multiplexer move.
+     - serious
+     - No RATE_SEL or CREDIT_MAX write from 10 ns before to 10 ns after
+       the release of ``rst_core_n`` (section 7, with sections 5.3 and 8).
+       The crossing table of section 9.5 gives CREDIT_MAX as loaded in
+       every core reset cycle.
+     - none: a rule for software
+     - rule written
+   * - M3
+     - In FUNC_LO a stop of 300 ns to rewrite ALIGN leaves 132 words
+       waiting. RUN starts the core at once, and a LO to HI switch more
+       than 1 ms after the last one adds about 64 columns, which are
+       dropped.
+     - serious
+     - After a RUN rise that finds more than BUF_START words waiting,
+       software waits 1.25 ms before it requests a switch (section 6.4).
+       The figures hold: 100 ppm recovers 77 columns in FUNC_LO and 103 in
+       FUNC_HI in that time, which leaves 55 and 29 words (section 12.3).
+     - none: a rule for software, and 1 ms cannot be simulated (row S3)
+     - rule written
+   * - M4
+     - A switch to FUNC_LO from a HI start at BUF_START 44 reaches 128
+       words. With a profile that leaves 100 ppm, 61.7 columns are
+       recovered in 1 ms, and the switch back adds 64 to 65, so the level
+       reaches 130 to 131 words. Section 12.3 said that this switch needs
+       10 words fewer than the worst case.
+     - serious
+     - BUF_START is at most 38 (sections 6.4 and 12.3, interface sheet
+       section 7.2, integration notes section 5), not the 40 of the
+       reviewer's figures, because the stop of section 12.3 now takes the
+       1.0 ns bounds of its three crossings (122.3 and 107.2 ns) and the
+       start level the 0.8 ns pointer bound. The second switch needs 4.5
+       words more than the first.
+     - bench switch run (slowest matcher from a start at the reset
+       BUF_START, at most 110 columns held). Two switches 1 ms apart:
+       none, the interval cannot be simulated.
+     - rule written
+   * - M5
+     - With CREDIT_MAX 31, the interface sheet allowed a matcher that
+       returns each credit 28 cycles after its word, since 31 covers 3 and
+       28.
+       The stop of a switch to FUNC_LO grows by 15 ns to 82.8 columns, and
+       BUF_START 44 drops about 9.
+     - serious
+     - The matcher returns each credit within 13 core cycles of sampling
+       the word, and a slower return lengthens the stop and its backlog by
+       the extra cycles (section 6.2, interface sheet section 6.2).
+     - bench switch run (credits back 12 to 13 cycles after their words)
+     - rule written
+   * - M6
+     - With RUN at 1, a write of CREDIT_MAX 0 is accepted, because only a
+       CTRL write is checked. A later ``rst_core_n`` alone loads a limit
+       of 0 and restarts the core, and a ``presetn`` alone then shows 16
+       while the limit in use is 0.
+     - serious
+     - No RTL change. Software writes 1 to 31 before a core reset (section
+       5.3). Section 5.3 also gives what the RTL does with a limit of 0:
+       the count is at the limit at once, a switch passes step 3 at once,
+       a core that has started never sends and never completes a stop or
+       a switch, and a credit that meets a waiting word still releases it
+       and wraps the count to 31, after which up to 31 words follow
+       without credits.
+     - none: a rule for software
+     - rule written
+   * - M7
+     - Software requests FUNC_LO, and ``presetn`` sets RATE_SEL back to 0
+       at step 6, with ``mb_rate_sel`` already 1. The plan did not say
+       whether the core completes or abandons the switch, and a record of
+       FUNC_LO would then set SWITCH_DONE.
+     - minor
+     - None in the RTL. ``core_control`` leaves a switch that it has taken
+       only at its end or by ``rst_core_n``, so the core completes it, sees
+       RATE_SEL 0 and switches back to FUNC_HI with RUN at 0. Section 7
+       says so, and SWITCH_DONE is set as after a ``presetn`` in FUNC_LO.
+     - none: not simulated. The bench reset_apb run covers ``presetn`` in
+       FUNC_LO and in FUNC_HI.
+     - no fault, behaviour stated
+   * - M8
+     - A: an UNDERFLOW pending in the core when ``presetn`` falls would set
+       the event after the release. B: a LO to HI switch that ends 5 ns
+       before ``presetn`` still reads ACTIVE_SEL 1 in ``pclk`` for up to
+       11 ns of the reset, so SWITCH_DONE follows the release. The plan
+       gave no edge for that SWITCH_DONE.
+     - minor
+     - Case A does not happen. ``presetn`` also resets the core half of
+       the event handshake (``u_core_reset`` of ``apb_regs`` into
+       ``sync_pulse``), which clears the pending and held flags, so no
+       event older than the reset is set. Section 7 says so, defines
+       FUNC_LO as STATUS.ACTIVE_SEL 1 on a ``pclk`` edge of the reset,
+       which makes case B a defined SWITCH_DONE, and gives the third
+       ``pclk`` edge after the release (interface sheet section 8).
+     - bench reset_apb run (long ``presetn`` in FUNC_LO, in FUNC_HI and
+       with a core reset inside). Case A and the edge: none.
+     - rule written, case A no fault
+   * - M9
+     - In FUNC_HI with RUN at 0 and 2 words buffered, software requests
+       FUNC_LO and writes RUN 1 during the switch. Step 7 of section 6.1
+       said that the core then starts without waiting for BUF_START, so it
+       would stall at once and set UNDERFLOW, against section 5.2.
+     - minor
+     - None in the RTL. ``core_control`` keeps RUN as it was at the
+       request (``restart_q``), and with RUN at 0 there the core passes
+       through STOPPED and LEVEL after step 7 and waits for BUF_START.
+       Section 6.1, section 8 and the interface sheet's sections 4.3, 7.1
+       and 9 now say so.
+     - bench workload_lo run (RUN written during a switch requested with
+       RUN at 0)
+     - no fault, documents corrected
+   * - M10
+     - A 20 ns ``presetn`` in FUNC_LO while the core runs. The first read
+       after the release returns RUNNING, ACTIVE_SEL and SWITCHING as 1,
+       where the register map listed 0x0000_0000.
+     - minor
+     - STATUS is listed as the state of the core, with no reset value of
+       its own (section 4.1, interface sheet section 4.2).
+     - bench reset_apb run (STATUS read after ``presetn`` once the core
+       has stopped)
+     - document corrected
+   * - M11
+     - The latency figures of the interface sheet counted synchronizer
+       cycles only. With up to 1.0 ns on each crossing, CREDIT_OVF and
+       UNDERFLOW take up to 39.4 ns, not 36.4 ns, and the buffer takes
+       columns 9.0 ns after a release, not 7.0 ns.
+     - minor
+     - Every figure of interface sheet sections 4.3, 5, 7.1 and 8 includes
+       the bound of each crossing on its way. The switch stop and the start
+       level of section 12.3 include theirs too (row M4).
+     - sign-off run (crossing bounds of section 9.5). The RTL bench has no
+       path delay.
+     - document corrected
