@@ -85,7 +85,9 @@ module egress (
   assign valid_next[3] = advance[3] ? stage_valid[2] : stage_valid[3];
   assign valid_next[4] = advance[4] ? stage_valid[3] : stage_valid[4];
 
-  assign credit_next = credit_in | (credit_count > 5'd1) | ((credit_count == 5'd1) & !spend);
+  // A credit dropped at the limit is never spent, so a limit of 0 sends
+  // nothing and the count cannot wrap
+  assign credit_next = (credit_in & (!at_limit | spend)) | (credit_count > 5'd1) | ((credit_count == 5'd1) & !spend);
   assign spend_next  = valid_next[4] & credit_next & !egress_hold;
 
   assign advance_next[4] = !valid_next[4] | spend_next;
