@@ -109,3 +109,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/switch_done_reset_fault.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/credit_limit_zero_fault.patch"
+fails = "bench"
