@@ -737,15 +737,17 @@ below.
        of 0 and restarts the core, and a ``presetn`` alone then shows 16
        while the limit in use is 0.
      - serious
-     - No RTL change. Software writes 1 to 31 before a core reset (section
-       5.3). Section 5.3 also gives what the RTL does with a limit of 0:
-       the count is at the limit at once, a switch passes step 3 at once,
-       a core that has started never sends and never completes a stop or
-       a switch, and a credit that meets a waiting word still releases it
-       and wraps the count to 31, after which up to 31 words follow
-       without credits.
-     - none: a rule for software
-     - rule written
+     - Software writes 1 to 31 before a core reset (section 5.3). Working
+       the case through the RTL showed that a credit dropped at a limit of
+       0 still released a waiting word and wrapped the count to 31, after
+       which up to 31 words followed without credits. The credit counter
+       now spends only a counted credit, so a core with a limit of 0 sends
+       nothing and sets CREDIT_OVF for every credit (section 5.3). The
+       register still accepts 0, and a stop or switch of such a core does
+       not complete until the next core reset.
+     - bench reset_core run (limit 0 after a core reset), and its fault
+       case ``credit_limit_zero_fault.patch``
+     - RTL mended, rule written
    * - M7
      - Software requests FUNC_LO, and ``presetn`` sets RATE_SEL back to 0
        at step 6, with ``mb_rate_sel`` already 1. The plan did not say

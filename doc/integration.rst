@@ -382,9 +382,9 @@ could be built from them by rewiring M1 and above, with the base layers of
 10.2 Views
 ----------
 
-The views of release 1.1 are in ``views/1.1/`` beside those of 1.0 in
-``views/``, and the Makefile builds them with ``make eco-views``. The LEF is
-identical to that of 1.0 but for its header line. The SDC views differ in
+The views of release 1.1 are in ``views/1.1/``, and those of 1.0 at its
+release commit b777dee. The LEF of 1.1 is identical to that of 1.0 but for
+its header line. The SDC views differ in
 the clock arrivals listed at their head and in the port delays counted from
 them, by up to 1.6 ps.
 
@@ -482,8 +482,9 @@ every group is given below.
 11.3 Views
 ----------
 
-The views of release 1.2 are in ``views/``, and those of release 1.1 stay in
-``views/1.1/``. ``make views-compare`` compares the Liberty models of both.
+The views of release 1.2 are in ``views/1.2/``, and those of release 1.1 in
+``views/1.1/``. ``make views-compare VIEWS_PREVIOUS=views/1.1`` compares the
+Liberty models of 1.1 with those just built.
 In the functional modes, the arcs of the scan ports below are timed against
 another clock than in 1.1, because the chains now pass from one root to the
 next. They are listed with the number of views (mode, corner, model and
@@ -540,7 +541,7 @@ the interface sheet in every mode, as the sign-off of release 1.2 shows
 clock tree paths in the models, the shortest one of ``clk_otn`` at SS moved
 most, by +23.4 ps (303.8 to 327.2 ps). In SHIFT and CAPTURE the largest move is
 -165.7 ps on the setup of ``paddr`` to ``scan_clk`` at SS. These figures
-come from ``make views-compare`` on the committed views.
+come from ``scripts/compare_views.py views/1.1 views/1.2``.
 
 11.4 Sign-off
 -------------

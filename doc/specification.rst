@@ -386,9 +386,8 @@ stores 0. With a limit of 0 the count is at the limit at once, and the
 matcher grants no credit. A switch then passes step 3 of section 6.1 at
 once, but a core that has started never sends the words that it forms, so a
 RUN fall or a switch does not complete until the next core reset. A credit
-that meets a waiting word is dropped with CREDIT_OVF but still releases the
-word, and the count wraps to 31, so up to 31 more words follow without
-credits.
+that arrives anyway is dropped with CREDIT_OVF and releases no word, because
+only a counted credit is spent.
 
 After ``rst_core_n`` is released, the matcher must grant exactly the credit
 limit, the number that CREDIT_MAX held at that release. Its first credit must
