@@ -568,3 +568,70 @@ Spare cells                        none             440 in 44 groups
 The 440 spare cells take 43.0 um2 and are counted in the cells and the
 area above. Power and IR drop rest on the kit's SRAM model and are
 estimates (section 9).
+
+12 Release 1.3
+==============
+
+12.1 Change
+-----------
+
+Release 1.3 has the outline, pins, pin order and LEF of release 1.2 and is a
+new layout of its RTL with six faults mended (Romblon-PSF Frame Builder
+Slice, section 17). The changes that the chip and its software see are
+listed below.
+
+==============================  ==================================================
+Item                            Release 1.3 against 1.2
+==============================  ==================================================
+CREDIT_MAX                      taken by the core only while ``rst_core_n`` is
+                                low (section 5)
+BUF_START reset value           0x20 (32 words), where 1.2 had 0x40
+UNDERFLOW, CREDIT_OVF           held in the core until ``pclk`` takes them, so
+                                two events close together set the bit
+Start level                     the first word leaves only once BUF_START words
+                                are held
+SWITCH_DONE after ``presetn``   also set after the release when the switch
+                                ended during the reset
+Credits at a limit of 0         dropped with CREDIT_OVF, and no word is sent
+``rst_core_n`` pulse            at least 20 ns, because it also reaches ``pclk``
+Scan chains                     6,488 flops in 16 chains of 405 or 406, with 4
+                                lockup latches
+Timing models                   new values (section 12.2)
+==============================  ==================================================
+
+12.2 Views
+----------
+
+The views of release 1.3 are in ``views/``, and ``make views-compare``
+compares them with those of release 1.2 in ``views/1.2/``. No arc of a scan
+port moved to another clock. The placement and the tree are new, so the
+port arcs moved by up to 128.5 ps at SS, the most on the setup of
+``scan_in`` to the core clocks. Of the functional ports, the setup of
+``otn_data`` moved most (+117.7 ps), then the hold of ``pwdata``
+(+108.5 ps). These figures come from ``make views-compare`` on the
+committed views. The sign-off of release 1.3 meets
+every port budget of the interface sheet in every mode, so a chip that
+meets those budgets needs no change.
+
+12.3 Sign-off
+-------------
+
+Release 1.3 is signed off with ``signoff/romblon_psf.toml`` and the release
+bars in run r16. Its figures that the chip sees are listed below beside
+those of release 1.2 (r13).
+
+=================================  ===============  ===============
+Figure                             1.2 (r13)        1.3 (r16)
+=================================  ===============  ===============
+Setup, FUNC_HI at SS               +37.0 ps         +70.7 ps
+Hold, every mode at FF             +7.9 ps          +8.9 ps
+Static IR drop, VDD and VSS        1.63%, 2.14%     1.63%, 2.22%
+Power, FUNC_HI workload (TT)       84.6 mW          84.7 mW
+Placed standard cells              46,719           46,864
+Standard-cell area                 6,023.7 um2      6,036.9 um2
+Shift cycles for one pattern       406              406
+Spare cells                        440 in 44        440 in 44
+                                   groups           groups
+=================================  ===============  ===============
+
+The VSS drop lies 0.02 points above the block's 2.2% share of section 4.2.

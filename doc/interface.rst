@@ -581,25 +581,26 @@ same pins.
 --------------------------
 
 The mean arrival at the block's sinks from each clock port is given below
-for every mode and corner, from run r08 for release 1.0, run r10 for
-release 1.1 and run r13 for release 1.2. In each functional mode the clock
+for every mode and corner, from run r10 for release 1.1, run r13 for
+release 1.2 and run r16 for release 1.3. The figures of release 1.0 (run
+r08) are within 0.6 ps of those of 1.1. In each functional mode the clock
 that is not selected reaches only its own select branch in the core clock
 multiplexer. The target is 350 +/- 35 ps at SS, and the skew over all
 sinks of a mode is at most 80 ps.
 
 ========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Mode      Clock     Sinks                   SS 1.0      SS 1.1      SS 1.2      FF 1.0      FF 1.1      FF 1.2
+Mode      Clock     Sinks                   SS 1.1      SS 1.2      SS 1.3      FF 1.1      FF 1.2      FF 1.3
 ========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
-FUNC_HI   clk_a     core                    351.8       351.9       342.7       213.7       213.7       207.8
-FUNC_HI   clk_b     select branch           361.8       361.8       345.2       203.2       203.2       193.9
-FUNC_HI   clk_otn   ingress, buffer write   344.6       344.6       350.9       207.1       207.0       209.4
-FUNC_HI   pclk      APB registers           345.7       346.3       338.6       197.9       198.2       194.5
-FUNC_LO   clk_b     core                    351.4       351.4       343.3       213.6       213.6       208.2
-FUNC_LO   clk_a     select branch           363.0       363.0       358.4       202.2       202.2       201.5
-FUNC_LO   clk_otn   ingress, buffer write   344.6       344.6       350.9       207.1       207.0       209.4
-FUNC_LO   pclk      APB registers           345.7       346.3       338.6       197.9       198.2       194.5
-SHIFT     scan_clk  all sinks of all trees  354.5       354.6       348.4       214.9       215.0       210.7
-CAPTURE   scan_clk  all sinks of all trees  354.5       354.6       348.4       214.9       215.0       210.7
+FUNC_HI   clk_a     core                    351.9       342.7       337.8       213.7       207.8       206.2
+FUNC_HI   clk_b     select branch           361.8       345.2       378.6       203.2       193.9       209.5
+FUNC_HI   clk_otn   ingress, buffer write   344.6       350.9       354.9       207.0       209.4       211.0
+FUNC_HI   pclk      APB registers           346.3       338.6       347.1       198.2       194.5       198.4
+FUNC_LO   clk_b     core                    351.4       343.3       338.9       213.6       208.2       206.9
+FUNC_LO   clk_a     select branch           363.0       358.4       361.3       202.2       201.5       202.8
+FUNC_LO   clk_otn   ingress, buffer write   344.6       350.9       354.9       207.0       209.4       211.0
+FUNC_LO   pclk      APB registers           346.3       338.6       347.1       198.2       194.5       198.4
+SHIFT     scan_clk  all sinks of all trees  354.6       348.4       344.6       215.0       210.7       209.4
+CAPTURE   scan_clk  all sinks of all trees  354.6       348.4       344.6       215.0       210.7       209.4
 ========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
 All figures are in ps.
@@ -668,13 +669,14 @@ they can change from run to run. Release 1.1 (r10) keeps the chains of
 release 1.0, since its ECO adds no flip-flop. Release 1.2 (r13) cuts one
 list of the flops of all roots into 16 chains that differ by at most one
 flop, with four lockup latches where a chain passes from one root to the
-next.
+next, and release 1.3 (r16) does the same with the seven flops that its
+mends add.
 
 ========================  ==================  ==================  ==================
-Figure                    r05 (216 x 108 um)  1.0 and 1.1 (r08)   1.2 (r13)
+Figure                    1.0 and 1.1 (r08)   1.2 (r13)           1.3 (r16)
 ========================  ==================  ==================  ==================
-Scan flops in all chains  6,481               6,481               6,481
-Longest chain             503                 503                 406
-Shortest chain            7                   7                   405
-Lockup latches            0                   0                   4
+Scan flops in all chains  6,481               6,481               6,488
+Longest chain             503                 406                 406
+Shortest chain            7                   405                 405
+Lockup latches            0                   4                   4
 ========================  ==================  ==================  ==================

@@ -1453,3 +1453,48 @@ Power, FUNC_HI workload         <= 89.0 mW   84.56 mW
 Standard-cell area              <= 6,300     6,023.7
                                 um2          um2
 ==============================  ===========  ===========
+
+17 Release 1.3
+==============
+
+Release 1.3 keeps the outline, pins, flow and targets of release 1.2 and
+mends six faults of its RTL. The mends are listed below with the section
+that gives the behaviour now.
+
+==========================================  ==============================================  ==========
+Fault of release 1.2                        Mend                                            Section
+==========================================  ==============================================  ==========
+A switch after CREDIT_MAX was raised while  the core takes its credit limit only during a   4.3, 5.3
+the core was stopped waited for credits     core reset
+that the matcher never granted
+The reset BUF_START of 64 dropped columns   BUF_START resets to 32, and its bound is        4.1, 6.4,
+in a switch with the slowest legal          derived from the stop of a switch               12.3
+acknowledge
+Two UNDERFLOW or CREDIT_OVF pulses within   each event waits in the core until ``pclk``     9.5
+one ``pclk`` period were lost               takes it by request and acknowledge
+The first superframe could start one word   the fill leaves out the word read on the same   5.2
+before BUF_START words were written         edge
+SWITCH_DONE was lost when the switch that   a record of FUNC_LO during the reset sets it    7
+``presetn`` requested ended during the      after the release
+reset
+A credit dropped at a limit of 0 still      only a counted credit is spent                  5.3
+released a word and wrapped the count
+==========================================  ==============================================  ==========
+
+The release run r16 gave the figures below against the targets of
+section 16. It misses the skew and hold cell targets, which r13 met, and
+meets the scan input hold cell target, which r13 missed.
+
+==============================  ===========  ===========  ===========
+Figure                          1.2 target   1.2 (r13)    1.3 (r16)
+==============================  ===========  ===========  ===========
+Setup at SS, FUNC_HI            >= +10 ps    +37.0 ps     +70.7 ps
+Hold, every mode and corner     >= +6.8 ps   +7.9 ps      +8.9 ps
+Clock skew                      <= 72 ps     58.5 ps      76.8 ps
+Hold cells                      <= 1,450     1,446        1,580
+Hold cells on scan inputs       <= 50        55           39
+Scan chain length               405 or 406   405 and 406  405 and 406
+Power, FUNC_HI workload         <= 89.0 mW   84.56 mW     84.74 mW
+Standard-cell area              <= 6,300     6,023.7      6,036.9
+                                um2          um2          um2
+==============================  ===========  ===========  ===========

@@ -28,7 +28,8 @@ r11    5b7709d              release 1.1     +4.4      0       +6.8      0       
 r12    c487e27              ECO 1.2 (dev)   +37.0     0       +7.9      0           0      6,024 um2
 r13    eddb0be              release 1.2     +37.0     0       +7.9      0           0      6,024 um2
 r14    0c7ad76              release 1.2     +37.0     0       +7.9      0           0      6,024 um2
-r15    97db84c, 2a6bf66     release 1.3     +37.8     0       +9.3      0           0      6,068 um2
+r15    97db84c, 2a6bf66     first layout    +37.8     0       +9.3      0           0      6,068 um2
+r16    d43cd01, 3031bff     release 1.3     +70.7     0       +8.9      0           0      6,037 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -79,8 +80,12 @@ check failed on a fault of its own that was then fixed and run again.
 r14 repeated r13 on a commit with the fixed leakage check. Every own check
 passed but the scan input hold cells.
 
-r15 is the release run of 1.3, a new layout of the RTL with five faults of
-release 1.2 mended. Its sign-off with the release bars passed. It misses
+r15 is the first layout of 1.3, the RTL with five faults of release 1.2
+mended. Its sign-off with the release bars passed. It misses
 three targets of release 1.2 that r13 met: the skew, the hold cells and the
 block's share of the VSS drop. It meets the scan input hold cell target that
 r13 missed.
+
+r16 is the release run of 1.3, with a sixth mend (a credit dropped at the
+limit is never spent). Its sign-off passed, and it misses the same three
+release 1.2 targets as r15.

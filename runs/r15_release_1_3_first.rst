@@ -1,16 +1,18 @@
 .. ===========================================================================
-.. r15_release_1_3.rst    Release run of 1.3, the mended RTL
+.. r15_release_1_3_first.rst    First layout and sign-off of the mended RTL
 .. ===========================================================================
 
 ==========================================
-r15 Release Run of 1.3
+r15 First Layout of the Mended RTL
 ==========================================
 
 1 Purpose
 =========
 
-This run made release 1.3, a new layout of the RTL of release 1.2 with five
-faults mended (commit 97db84c):
+This run made the first layout of release 1.3, the RTL of release 1.2 with
+five faults mended (commit 97db84c). A sixth fault, found afterwards by the
+review of the changed plan, was mended in d43cd01 and laid out in r16,
+which is the release run. The five mends of this run are:
 
 * The core takes its credit limit from CREDIT_MAX only during a core reset,
   so a limit raised while the core is stopped can no longer leave a rate
