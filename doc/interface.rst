@@ -472,9 +472,10 @@ rst_otn_n     No column is taken. The buffered         A column is taken from th
               columns are lost. The core keeps its     ``clk_otn`` cycle after the buffer leaves
               state, sends the client bits of the      reset, and its tag is not checked. The
               columns that it has already read out of  core goes on with that column.
-              the buffer, at most four, and then
-              stalls on the empty buffer. Egress and
-              APB go on.
+              the buffer, at most nine, or ten from
+              the fall at the port (section 7), and
+              then stalls on the empty buffer. Egress
+              and APB go on.
 rst_core_n    ``mb_valid`` is 0, ``mb_credit`` is      Credits are counted from the 4th core
               ignored and the credit count is 0. The   edge, up to the credit limit taken from
               buffered columns are lost and no column  CREDIT_MAX. The matcher's first credit
@@ -544,6 +545,8 @@ Several UNDERFLOW or CREDIT_OVF events     the event is set once
 between two handshakes of their crossing
 Credit between a change of                 not allowed (section 6.2)
 ``mb_rate_sel`` and ``mb_rate_ack``
+RUN rise written while the core finishes   acts once RUNNING has fallen: the core then starts as
+a stop                                     after a RUN rise and waits for BUF_START
 Tag error and overflow on one column       both counters incremented
 Column with 128 words in the buffer        dropped, OVF_COUNT incremented
 Event set and cleared in one ``pclk``      the event stays set

@@ -336,9 +336,10 @@ column after a reset of the buffer is not checked. Every later column whose
 TAG_ERR_COUNT. The column is still written. A column with a tag error that is
 also dropped for overflow counts in both counters.
 
-Columns can arrive while RUN is 0. They wait in the buffer. The core reads
-up to four words ahead of its window even while it is stopped, so up to 132
-columns can wait before the next one is dropped.
+Columns can arrive while RUN is 0. They wait in the buffer. The core holds
+up to four words read out of the buffer, two in its window and two read
+ahead, even while it is stopped, so up to 132 columns can wait before the
+next one is dropped.
 
 5.2 Start and steady state
 --------------------------
@@ -360,7 +361,9 @@ Interface Sheet, section 4.3). It then still sends the words that its pipeline h
 formed, up to seven, and completes the superframe of the last of them. With
 superframes shorter than seven words, these words are further superframes.
 STATUS.RUNNING falls once the last word is sent. A later RUN rise starts a new
-superframe at the next client bit.
+superframe at the next client bit. A RUN rise written while the core finishes
+a stop acts once RUNNING has fallen: the core then starts as after a RUN rise
+and waits for BUF_START.
 
 5.3 Credits
 -----------
@@ -495,9 +498,15 @@ Reset          Effect
 rst_otn_n      Ingress and the buffer are reset as one group. Both pointers
                are cleared and the buffered columns are lost. The core keeps
                its state. It first sends the client bits of the columns that
-               it has already read out of the buffer, at most four (section
-               5.1), then stalls on the empty buffer and continues with the
-               first column written after the release.
+               it has already read out of the buffer, at most nine: up to
+               four in the words that P2 to P4 and ``mb_data`` hold, two in
+               the window, two read ahead (section 5.1) and one read on the
+               first core edge after the reset reaches the core, on which the
+               buffer's read-ready flag clears. A core edge within the 1.0 ns
+               reset path can read one more, so ten can follow the fall at
+               the port. The core then stalls on the empty buffer and
+               continues with the first column written after the release,
+               which completes the word of the last of them.
 rst_core_n     The core, the credit counter, the buffer pointers and ingress
                are reset, and the core takes its credit limit from
                CREDIT_MAX (section 5.3). Buffered columns are lost.
