@@ -166,12 +166,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core registers that no stage gate covers, and the SRAM read clocks, hang
-# on one buffer in the middle of them. Every core sink is then one cell
-# below the tree to the stage gates.
+# The SRAM read clock buffers hang on a driver of their own in the middle of
+# the SRAM array, as a group that the balance below brings to the target.
+# On the tree of the free core buffer they shared a level-2 net with its
+# leaves across the whole array and arrived 40 to 50 ps after the target
+# (r16 rebuilt: 391 to 400 ps at placement, 379 to 388 ps routed).
+set read_loads {}
+foreach buffer $sram_buffers {
+  if {[string match *_rclk [$buffer getName]]} {
+    lappend read_loads [$buffer findITerm A]
+  }
+}
+set read_buffer [add_clock_buffer $clock_free_buffer clock_sram_read $core_net $read_loads [center $read_loads]]
+
+# Core registers that no stage gate covers hang on one buffer in the middle
+# of them. Every core sink is then one cell below the tree to the stage
+# gates.
 set free_loads {}
 foreach iterm [loads_of $core_net] {
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] && $inst ne $read_buffer} {
     lappend free_loads $iterm
   }
 }
@@ -184,8 +198,10 @@ set free_net [[$free_buffer findITerm Y] getNet]
 
 # One tree below each root, one below each stage gate and one below the
 # free core buffer. With -no_insertion_delay the builder keeps the SRAM
-# clock buffers on the register trees, where a macro tree of their own
-# would clock them early, and takes the stage gates as plain sinks.
+# write clock buffers on the register trees, where a macro tree of their
+# own would clock them early, and takes the stage gates and the SRAM read
+# clock driver as plain sinks. The driver's own net is left unlisted, so
+# its eight buffers stay on it.
 set tree_nets {}
 foreach root $roots {
   lappend tree_nets [[[$root findITerm Y] getNet] getName]
@@ -212,9 +228,14 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock buffers move up one level, beside the leaf buffer that the
-# builder gave them, because the pin load makes them slower than a leaf.
+# SRAM write clock buffers move up one level, beside the leaf buffer that
+# the builder gave them, because the pin load makes them slower than a leaf.
+# The read clock buffers keep their own driver, which the builder does not
+# touch.
 foreach buffer $sram_buffers {
+  if {[string match *_rclk [$buffer getName]]} {
+    continue
+  }
   set input [$buffer findITerm A]
   set leaf [[[$input getNet] getFirstOutput] getInst]
   $input disconnect
@@ -229,9 +250,10 @@ estimate_parasitics -placement
 # Every sink of every root must arrive within one skew window in each mode,
 # because the modes mix the roots: FUNC_HI and FUNC_LO time the core with
 # the clk_otn and pclk trees and the select branches, and SHIFT times all of
-# them on scan_clk. Each group of sinks below one root OR, stage gate or
-# the free core buffer is brought to the target with delay buffers ahead of
-# it, first at the roots, then at the core groups. Arrivals are taken
+# them on scan_clk. Each group of sinks below one root OR, stage gate, the
+# free core buffer or the SRAM read clock driver is brought to the target
+# with delay buffers ahead of it, first at the roots, then at the core
+# groups. Arrivals are taken
 # without derates, as the insertion delay is measured.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -242,7 +264,7 @@ proc group_head {iterm} {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] || [string match OR3* $master]
-        || [$inst getName] eq "clock_core_free"} {
+        || [$inst getName] in {clock_core_free clock_sram_read}} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]

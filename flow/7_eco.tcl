@@ -135,12 +135,16 @@ proc save_and_extract {} {
 }
 
 proc eco_clean {} {
+  global eco_hold_floor
   foreach corner {slow fast} {
     foreach side {max min} {
       if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0.0} {
         return 0
       }
     }
+  }
+  if {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min] < $eco_hold_floor} {
+    return 0
   }
   return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
@@ -278,7 +282,7 @@ proc recover_hold_cells {} {
 # One round: repair on the parasitics read last, legalize the new and
 # resized cells, and route the nets that changed.
 proc eco_round {round} {
-  global block fill_cells eco_setup_margin eco_hold_margin route_rounds route_keep_congestion
+  global block fill_cells eco_setup_margin eco_hold_margin route_rounds
   global detail_route_last_pass reports
 
   set old_pins [net_pins]
@@ -343,8 +347,11 @@ proc eco_round {round} {
   }
   utl::info FLW 953 "Round $round: nets new or changed by the ECO: $touched"
 
-  set congestion [expr {$route_keep_congestion ? "-allow_congestion" : ""}]
-  global_route -end_incremental -congestion_iterations $route_rounds {*}$congestion \
+  # The incremental route can end with a few overflowing edges around the
+  # nets of removed hold cells (GRT-0116 on the rebuilt 1.3 database), which
+  # the detailed router then routes clean. Overflow is allowed here, and a
+  # violation left after detailed routing stops the stage instead.
+  global_route -end_incremental -congestion_iterations $route_rounds -allow_congestion \
     -congestion_report_file $reports/7_eco_congestion.rpt
 
   if {$detail_route_last_pass < 0} {
@@ -374,6 +381,9 @@ proc eco_round {round} {
     }
     utl::info FLW 957 "Round $round: nets routed again after violations: $rerouted"
     route_eco
+  }
+  if {$detail_route_last_pass >= 64 && [drt::detailed_route_num_drvs] > 0} {
+    utl::error FLW 966 "Round $round: [drt::detailed_route_num_drvs] routing violations left"
   }
 }
 
