@@ -110,9 +110,21 @@ proc route_eco {} {
                                [$net getName]]
   set log $build_dir/logs/7_eco_round${round}_attempt$::env(ECO_ATTEMPT).log
   utl::warn FLW 958 "No access point on $pin: round $round starts again with [$net getName] routed again, see $log"
-  if {[catch {exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/7_eco.tcl > $log 2>@1}]} {
-    utl::error FLW 964 "ECO round $round, attempt $::env(ECO_ATTEMPT), failed, see $log"
+  next_session $log
+}
+
+# Settings of the next session, which flow/7_eco.sh starts once this one
+# has ended
+proc next_session {log} {
+  global build_dir
+  set file [open $build_dir/objects/7_eco_next.sh w]
+  foreach name {ECO_ROUND ECO_ATTEMPT ECO_EXTRA_NETS} {
+    if {[info exists ::env($name)]} {
+      puts $file "export $name='$::env($name)'"
+    }
   }
+  puts $file "export ECO_LOG='$log'"
+  close $file
   exit
 }
 
@@ -404,13 +416,8 @@ utl::info FLW 960 [format "Round %d: %d slew and %d capacitance violations" $rou
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {![eco_clean] && $round < $eco_rounds && $detail_route_last_pass >= 0} {
   set ::env(ECO_ROUND) [expr {$round + 1}]
-  set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/7_eco.tcl \
-                       > $build_dir/logs/7_eco_round$::env(ECO_ROUND).log 2>@1}]
-  if {$status} {
-    utl::error FLW 962 "ECO round $::env(ECO_ROUND) failed, see logs/7_eco_round$::env(ECO_ROUND).log"
-  }
-  utl::info FLW 963 "ECO round $::env(ECO_ROUND) done, see logs/7_eco_round$::env(ECO_ROUND).log"
-  exit
+  utl::info FLW 963 "ECO round $::env(ECO_ROUND) follows, see logs/7_eco_round$::env(ECO_ROUND).log"
+  next_session $build_dir/logs/7_eco_round$::env(ECO_ROUND).log
 }
 
 # ============================================================================

@@ -99,7 +99,12 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow-stamp-force
 eco: $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/7_eco.png
 
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb flow-stamp-force
-	$(call route_stage,7_eco,$< $(FLOW_BUILD)/6_final.spef flow/settings_eco.tcl flow/extract.tcl)
+	$(call flow_stage,$@,$< $(FLOW_BUILD)/6_final.spef flow/settings_eco.tcl flow/extract.tcl \
+	  flow/7_eco.tcl flow/7_eco.sh $(ROUTE_COMMON),\
+	  FLOW_CORES=$(FLOW_CORES) /usr/bin/time -f '7_eco %e s %M kB' sh flow/7_eco.sh \
+	  > $(FLOW_BUILD)/logs/7_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/7_eco.log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/logs/7_eco.log,\
+	  $(ROUTE_LIMITS))
 
 $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/7_eco.odb flow-stamp-force
 	$(call gds_stream,7_eco)
@@ -208,7 +213,7 @@ pin-order: $(FLOW_BUILD)/$(VIEWS_STAGE).odb
 	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/pin_summary.rst doc/
 
 # Liberty views just built against those of the previous release
-VIEWS_PREVIOUS ?= views/1.2
+VIEWS_PREVIOUS ?= views/1.3
 
 views-compare: views
 	python3 scripts/compare_views.py $(VIEWS_PREVIOUS) $(VIEWS_DIR) --early --moved scan_in,scan_out
