@@ -578,10 +578,12 @@ below.
        and stops the balance where the latest arrival of a leaf would pass
        the floor by more than the skew target allows.
      - clock latency check
-     - open, pending ``clock_skew`` and ``hold_cells``: the skew miss of
-       r15, 77.7 ps at SS against 72 ps, where the north half of the
-       ``u_gearbox.high_clk`` group arrives at 389.3 ps routed and the
-       placement estimate gave 359.3 ps
+     - open: no ceiling is set. The skew misses of r15 (77.7 ps) and r16
+       (76.8 ps) had late ends that the balance does not pull back: the
+       north half of the ``u_gearbox.high_clk`` group (389.3 ps routed,
+       359.3 ps at placement) and the SRAM read clocks (392.6 ps). The flow
+       after release 1.3 gives the read clocks a driver of their own, which
+       the group balance brings to the target (r18, 61.1 ps, not released)
    * - R4
      - The leaf balance works on the slow corner alone, but the worst skew
        is at FF (58.5 ps in FUNC_LO, against 49.7 ps at SS in every mode).

@@ -967,7 +967,13 @@ Total                           350 ps
 --------------------
 
 The SRAM clock pins hang on the register trees: ``rclk`` on the core tree and
-``wclk`` on the ``clk_otn`` tree, balanced with the flops. The macro requires
+``wclk`` on the ``clk_otn`` tree, balanced with the flops. Each pin has a
+BUFx16f of its own beside it. Up to release 1.3 the eight ``rclk`` buffers
+hang on a level of the free core tree, shared with its leaves across the
+array, and arrive up to 43 ps after the target once routed. The flow after
+release 1.3 hangs them on one driver in the middle of the SRAM array, below
+the core root OR gate, which the balance treats as a group of its own. The
+macro requires
 50 ps of hold at each input (estimate, typical view only). This is met with
 delay cells on the 640 timed SRAM inputs (80 per macro), and not by clocking
 the SRAMs early.

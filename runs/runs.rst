@@ -30,6 +30,8 @@ r13    eddb0be              release 1.2     +37.0     0       +7.9      0       
 r14    0c7ad76              release 1.2     +37.0     0       +7.9      0           0      6,024 um2
 r15    97db84c, 2a6bf66     first layout    +37.8     0       +9.3      0           0      6,068 um2
 r16    d43cd01, 3031bff     release 1.3     +70.7     0       +8.9      0           0      6,037 um2
+r17    db155f5              ECO stopped     +58.4     0       -0.6      ECO route   n/a    not measured
+r18    a55dc8e, f10712b     ECO, sign-off   +48.3     0       +10.1     see record  0      6,030 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -89,3 +91,14 @@ r13 missed.
 r16 is the release run of 1.3, with a sixth mend (a credit dropped at the
 limit is never spent). Its sign-off passed, and it misses the same three
 release 1.2 targets as r15.
+
+r17 rebuilt release 1.3 on another machine. Its global route stage gave
+another result than in r16, and the ECO stopped on overflow in its
+incremental global route. A trial of the stages by hand from its placed
+database gave the SRAM read clocks a driver of their own and the ECO an
+overflow-tolerant route and further rounds, which r18 then took.
+
+r18 laid out the RTL of 1.3 with that flow from an empty build folder. It
+meets the skew target and the block's VSS share, misses the hold cell
+target, and its sign-off failed on the clock slew of one pin at TT, so it
+is no release.

@@ -38,6 +38,18 @@ Release 1.3 is therefore released from its routed database of r16 but not
 signed off against its full release bars, which include every own target.
 The open items below are weaknesses that no limit catches.
 
+The flow on `main` has moved on from release 1.3 and is not released. On
+another machine of the same kind the flow of 1.3 stopped in the ECO on
+global-route overflow (r17). The flow now gives the SRAM read clocks a
+driver of their own, routes the ECO through overflow and repeats an ECO
+round while hold at FF is under 7 ps, one session at a time. Its layout
+r18 meets the skew target (61.1 ps at SS, 38.7 ps at FF) and the VSS
+share (2.09%), has 1,537 hold cells, and failed `signoff` on the clock
+slew of one pin, 60.88 ps at TT against 60 ps, at
+`u_core_control.u_rate_ack_sync.stage_q[0]`, a lone flop on a level-2
+buffer of the free core tree (`runs/r18_read_clock_driver.rst`). `views/`
+and `runs/signoff.csv` are still those of release 1.3.
+
 ## Releases
 
 | Release | Change | Run and commit | Sign-off |
@@ -47,9 +59,11 @@ The open items below are weaknesses that no limit catches.
 | 1.1 | IRQ_STATUS at 0x04C; ECO on the 1.0 database: 188 cells added, 88 removed, 0 moved, 455 nets routed again (`runs/r10_eco_irq_status.rst`) | r11, `make release` on 5b7709d (`runs/r11_release.rst`) | SIGNOFF PASS with `--release` (`signoff/romblon_psf_1_1.toml` at 5b7709d), every own check passed |
 | 1.0 | first release | r09, `make release` on b777dee (`runs/r09_release.rst`); rebuilt in r11 with byte-equal DEF, netlists and text views | SIGNOFF PASS with `--release` (`signoff/romblon_psf.toml`) in r09 and r11 |
 
-Releases 1.0, 1.1 and 1.2 are rebuilt by `make release` on their release
-commits, b777dee, 5b7709d and eddb0be; their verdicts stand in r09, r11 and
-r13, and `signoff` was not run again on those commits. The 1.1 ECO's RTL
+Releases 1.0, 1.1 and 1.2 were rebuilt by `make release` on their release
+commits, b777dee, 5b7709d and eddb0be, on the machines of r09, r11 and r13,
+where their verdicts stand, and `signoff` was not run again on those
+commits. The flow of release 1.3 did not rebuild its database on the
+machine of r17, so release 1.3 stands on r16 alone. The 1.1 ECO's RTL
 and bench patches were merged into `rtl/` and `tb/` for release 1.2, so no
 ECO script or patch of an earlier release remains to be kept. The views of
 1.1 and 1.2 stay in `views/1.1/` and `views/1.2/` for the comparisons in the
@@ -152,8 +166,11 @@ Each flow stage saves its database and runs again only when the content
 and the paths of its inputs change, so a make call must name the build
 folder as the run did (a folder named by another path is built again).
 `build/` may be a link to a cache folder. Every stage runs at 10 threads,
-so that a run repeats exactly: r13 repeated r12 from an empty folder, as
-r11 rebuilt r09's database and r10's ECO. On 15 cores at 2.0 GHz, with
+so that a run repeats exactly on one machine: r13 repeated r12 from an
+empty folder, as r11 rebuilt r09's database and r10's ECO. Across machines
+it need not. On the machine of r17 and r18 the global route stage gave
+another result from the same tree database than in r16, and the flow of
+release 1.3 then stopped in the ECO (`runs/r17_rebuild_and_read_clocks.rst`). On 15 cores at 2.0 GHz, with
 little else running, the flow of r16 took 52 minutes from an empty build
 folder to the views (detailed routing 13 minutes, the ECO 9). In r15 `make release` then
 took 25 minutes for the `signoff` run and the own checks side by side, of
@@ -181,6 +198,10 @@ with the machine less loaded.
 
 ## Open items
 
+- The layout of the flow on `main` (r18) fails `signoff` on the clock slew
+  of one flop at TT (60.88 ps against 60 ps), so the flow has no release
+  after 1.3. The flop hangs alone on a long level-2 net of the free core
+  tree, which the leaf balance does not buffer.
 - Skew, hold cells and the VSS share: 76.8 ps against the 1.2 target of
   72 ps, 1,580 hold cells against 1,450 and a VSS drop of 2.22% against the
   block's share of 2.2% (pending rows `clock_skew`, `hold_cells` and
