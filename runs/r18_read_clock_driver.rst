@@ -55,8 +55,11 @@ clone of f10712b beside the stages up to ``6_final`` of this run, a stamp
 for ``7_eco.odb`` was written there by hand, and ``make signoff
 RECORD=--record`` built the GDS, the picture and the views and ran the
 ``signoff`` run and the own checks on that database. The clean clone ran
-the ECO again with f10712b at the same time. The results below are those of
-the copied database.
+the ECO again with f10712b at the same time, in 2,969 s, and then the
+views. Its ``7_eco.def`` and ``7_eco.v`` are byte-equal to those of round 3,
+its SPEF differs only in the date line, and its 25 text views equal those
+of the copied database. The results below are those of the copied
+database.
 
 3 Sign-off
 ==========
@@ -126,8 +129,6 @@ clocks arrive at 322.4 to 328.6 ps. The LEF equals that of release 1.3.
   sink on a branch net or a slew bound in the leaf balance, was not made.
 * Hold cells 1,537 against 1,450. The ingress hold at global routing
   (section 3 of the r17 record) is not explained.
-* The rerun of the ECO with f10712b was not compared with the copied
-  database before this record was written.
 * ``make scan-cases`` and the release bars were not run.
 
 .. figure:: images/r18_layout.png
