@@ -11,7 +11,7 @@ JOBS    ?= 6
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: all ci function early own-checks rate-switch four-state scan-shift scan-capture clock-latency slvt-share \
+.PHONY: all ci function early own-checks rate-switch four-state boundaries boundaries-cases scan-shift scan-capture clock-latency slvt-share \
   hold-cells leakage floorplan-check-final scan-cases spare-places rate-switch-netlist signoff signoff-run release clean
 
 all: place
@@ -32,7 +32,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb -j $(JOBS) --out build/signoff/early
 
-own-checks: rate-switch four-state
+own-checks: rate-switch four-state boundaries-cases
 
 rate-switch:
 	scripts/rate_switch.sh
@@ -40,13 +40,32 @@ rate-switch:
 four-state:
 	scripts/four_state.sh
 
+# The smallest legal block at the ports for BOUNDARIES 1, 2 and 3, then the
+# same run on a copy of the RTL with a wrong KMIN, which must fail
+boundaries:
+	scripts/boundaries.sh
+
+BOUNDARIES_CASE = tests/cases/kmin_boundaries_fault.patch
+BOUNDARIES_CASE_OUT = build/checks/boundaries_case
+
+boundaries-cases: boundaries
+	rm -rf $(BOUNDARIES_CASE_OUT) && mkdir -p $(BOUNDARIES_CASE_OUT)
+	cp -r rtl $(BOUNDARIES_CASE_OUT)/rtl
+	patch -p1 -d $(BOUNDARIES_CASE_OUT) < $(BOUNDARIES_CASE)
+	if scripts/boundaries.sh $(BOUNDARIES_CASE_OUT)/rtl $(BOUNDARIES_CASE_OUT)/run > $(BOUNDARIES_CASE_OUT)/run.log 2>&1; then \
+	  echo "BOUNDARIES CASE FAIL: $(BOUNDARIES_CASE) passed"; exit 1; fi
+	grep -q '^BOUNDARIES FAIL: runs failed for BOUNDARIES = ' $(BOUNDARIES_CASE_OUT)/run.log \
+	  || { tail -5 $(BOUNDARIES_CASE_OUT)/run.log; echo "BOUNDARIES CASE FAIL: no verdict line"; exit 1; }
+	grep '^BOUNDARIES FAIL' $(BOUNDARIES_CASE_OUT)/run.log
+	echo "BOUNDARIES CASE PASS: $(BOUNDARIES_CASE) fails the check"
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Six steps, each one TAP test of tests/ci/ that runs one of the targets
-# function, place, early, floorplan-check, rate-switch and four-state. prove
-# runs all six even when one fails, prints each step's output and closes on
+# Seven steps, each one TAP test of tests/ci/ that runs one of the targets
+# function, place, early, floorplan-check, rate-switch, four-state and
+# boundaries-cases. prove runs all seven even when one fails, prints each step's output and closes on
 # its count of passed and failed steps.
 ci:
 	prove -v --timer --exec bash tests/ci/*.t

@@ -1,3 +1,3 @@
 #!/usr/bin/env bash
-# CI step 4 of 6: floorplan check of the placed database
+# CI step 4 of 7: floorplan check of the placed database
 exec bash "$(dirname "$0")/step.sh" floorplan-check "floorplan check of the placed database"

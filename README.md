@@ -145,7 +145,9 @@ The project needs these installed tools and nothing else:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI, six TAP steps under `prove` (`tests/ci/`), each run even when another fails: `signoff` lock, design, bench, coverage and mutants; the flow through placement, which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating supply; `signoff --early` on the placed database; the floorplan check; the rate-switch and four-state simulations |
+| `make ci` | The test command of CI, seven TAP steps under `prove` (`tests/ci/`), each run even when another fails: `signoff` lock, design, bench, coverage and mutants; the flow through placement, which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating supply; `signoff --early` on the placed database; the floorplan check; the rate-switch and four-state simulations; `make boundaries-cases` |
+| `make boundaries` | Builds the block with BOUNDARIES 1, 2 and 3 in Icarus and checks at the ports that a HI profile of KMIN - 8 bits is refused and one of KMIN bits is accepted, with KMIN from the table of specification section 1 |
+| `make boundaries-cases` | `make boundaries`, then the same runs on a copy of the RTL with a wrong KMIN (`tests/cases/kmin_boundaries_fault.patch`), which must fail |
 | `make place` | Synthesis and the placement stages into `build/romblon_psf/` |
 | `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, and the final database with its GDS, DEF, netlist, SPEF and SDC |
 | `make eco` | The ECO on the routed database, which is the database signed off |
@@ -187,10 +189,10 @@ with the machine less loaded.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates, clock multiplexers and synchronizers behind wrappers |
 | `models/` | The project's simulation model of `fakeregfile_128x64` |
 | `tb/` | Reference model, self-checking top-level testbench, and the register package and device include that the own benches share |
-| `tests/` | The project's own rate-switch, four-state, scan shift and scan capture benches, the six CI steps as TAP tests in `tests/ci/`, and bad inputs for its checks in `tests/cases/` |
+| `tests/` | The project's own rate-switch, four-state, BOUNDARIES, scan shift and scan capture benches, the seven CI steps as TAP tests in `tests/ci/`, and bad inputs for its checks in `tests/cases/` |
 | `constraints/` | SDC for FUNC_HI, FUNC_LO, SHIFT and CAPTURE, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, from the floorplan to the timing ECO and the hand-off views |
-| `scripts/` | Floorplan, scan shift, scan capture, clock latency, SLVT share, hold cell, leakage and view checks, the Liberty comparison between releases, rate-switch and four-state runners with their shared steps (`scripts/common.sh`), and the generators of the supply feed points, the pin order and the spare place table |
+| `scripts/` | Floorplan, scan shift, scan capture, clock latency, SLVT share, hold cell, leakage and view checks, the Liberty comparison between releases, rate-switch, four-state and BOUNDARIES runners with their shared steps (`scripts/common.sh`), and the generators of the supply feed points, the pin order and the spare place table |
 | `signoff/` | Sign-off configuration with its shared settings, locked limits and the pending list |
 | `doc/` | Specification, interface sheet, review table, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -245,6 +247,11 @@ with the machine less loaded.
   clock processes start, so the simulator's order decides whether a run
   uses them. The results do not depend on it, but the phases may not vary
   as the seeds intend.
+- The design is built with BOUNDARIES = 1, and the `signoff` bench, which
+  may not override parameters, runs only that value. With BOUNDARIES 2 and
+  3 the block is simulated only by `make boundaries`, which checks the
+  smallest block at the programming check and sends no traffic, so the
+  datapath at 2 and 3 has no test.
 - Two mutants survive: a bit that only profiles refused by the programming
   checks can reach (`rate_match.sv` line 126), and in control logic
   `request_sync != acknowledge_q` stuck at 1 in the TAG_ERR_COUNT copy
