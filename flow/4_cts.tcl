@@ -243,6 +243,49 @@ foreach buffer $sram_buffers {
 }
 estimate_parasitics -placement
 
+# A sink that the builder left far from its driver, at the end of a long
+# wire, gets a driver of its own: a clock buffer beside the old driver, on
+# the old driver's input net. The long wire then carries no other load, and
+# the sink's edge is about as early as before. In r18 the one flop of the
+# free core tree in the east of the block hung 78 um from its leaf buffer
+# and reached 60.88 ps of slew at TT against the 60 ps limit; the next
+# sinks lay within 42 um. A buffer beside the flop or halfway along the
+# wire met the slew but made the flop 31 or 47 ps later, after every other
+# sink, at placement.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pins {rclk wclk}
+  } elseif {[regexp {^(SDF|DFF|DLL)} [$master getName]] && ![string match spare_* [$inst getName]]} {
+    set pins CLK
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $clock_sink_reach} {
+      continue
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 609 "[$inst getName]/$pin lies far from its driver [$driver getName], which is no buffer"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    add_clock_buffer $clock_sink_buffer clock_sink_$far_sinks [[$driver findITerm A] getNet] [list $iterm] \
+      [list [um $driver_x] [um $driver_y]]
+    incr far_sinks
+  }
+}
+utl::info FLW 608 "Sinks more than $clock_sink_reach um from their clock driver, given a driver of their own: $far_sinks"
+estimate_parasitics -placement
+
 # ============================================================================
 # Tree balance
 # ============================================================================

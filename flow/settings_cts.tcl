@@ -13,6 +13,11 @@ set clock_tree_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_
 set clock_free_buffer   BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer   BUFx16f_ASAP7_75t_SL
 
+# A clock sink farther than clock_sink_reach um (Manhattan) from its driver
+# after tree synthesis gets a driver of its own beside the old one.
+set clock_sink_buffer   BUFx12_ASAP7_75t_SL
+set clock_sink_reach    50.0
+
 # Sink clustering of the tree builder. Its own search chose clusters of 10
 # to 20 (r11), and its dummy loads drew 1.4 mW there, where the balance
 # below sets the arrivals anyway. Clusters of 30 within 60 um left leaf
