@@ -213,7 +213,7 @@ pin-order: $(FLOW_BUILD)/$(VIEWS_STAGE).odb
 	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/pin_summary.rst doc/
 
 # Liberty views just built against those of the previous release
-VIEWS_PREVIOUS ?= views/1.2
+VIEWS_PREVIOUS ?= views/1.3
 
 views-compare: views
 	python3 scripts/compare_views.py $(VIEWS_PREVIOUS) $(VIEWS_DIR) --early --moved scan_in,scan_out

@@ -5,13 +5,13 @@
 # later for an input and earlier for an output.
 #
 # Clock           Early       Late
-# scan_clk     195.1021   223.6239
+# scan_clk     193.1022   221.6375
 current_design romblon_psf
 create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 300.0000 scan_clk
 set_clock_uncertainty -hold 10.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {mb_credit \
+set_input_delay 193.1022 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {mb_credit \
     mb_rate_ack otn_data[0] otn_data[100] otn_data[101] otn_data[102] otn_data[103] otn_data[104] \
     otn_data[105] otn_data[106] otn_data[107] otn_data[108] otn_data[109] otn_data[10] otn_data[110] \
     otn_data[111] otn_data[112] otn_data[113] otn_data[114] otn_data[115] otn_data[116] otn_data[117] \
@@ -94,7 +94,7 @@ set_input_delay 195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_por
     pwdata[7] pwdata[8] pwdata[9] pwrite scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
     scan_in[14] scan_in[15] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
     scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 2223.6239 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {mb_credit \
+set_input_delay 2221.6375 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {mb_credit \
     mb_rate_ack otn_data[0] otn_data[100] otn_data[101] otn_data[102] otn_data[103] otn_data[104] \
     otn_data[105] otn_data[106] otn_data[107] otn_data[108] otn_data[109] otn_data[10] otn_data[110] \
     otn_data[111] otn_data[112] otn_data[113] otn_data[114] otn_data[115] otn_data[116] otn_data[117] \
@@ -177,7 +177,7 @@ set_input_delay 2223.6239 -clock [get_clocks {scan_clk}] -max -add_delay [get_po
     pwdata[7] pwdata[8] pwdata[9] pwrite scan_in[0] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
     scan_in[14] scan_in[15] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
     scan_in[7] scan_in[8] scan_in[9]}]
-set_output_delay -195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {irq mb_data[0] \
+set_output_delay -193.1022 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {irq mb_data[0] \
     mb_data[100] mb_data[101] mb_data[102] mb_data[103] mb_data[104] mb_data[105] mb_data[106] \
     mb_data[107] mb_data[108] mb_data[109] mb_data[10] mb_data[110] mb_data[111] mb_data[112] \
     mb_data[113] mb_data[114] mb_data[115] mb_data[116] mb_data[117] mb_data[118] mb_data[119] \
@@ -266,7 +266,7 @@ set_output_delay -195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_p
     scan_out[0] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] \
     scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] \
     scan_out[9]}]
-set_output_delay 1776.3761 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {irq mb_data[0] \
+set_output_delay 1778.3625 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {irq mb_data[0] \
     mb_data[100] mb_data[101] mb_data[102] mb_data[103] mb_data[104] mb_data[105] mb_data[106] \
     mb_data[107] mb_data[108] mb_data[109] mb_data[10] mb_data[110] mb_data[111] mb_data[112] \
     mb_data[113] mb_data[114] mb_data[115] mb_data[116] mb_data[117] mb_data[118] mb_data[119] \

@@ -5,9 +5,9 @@
 # later for an input and earlier for an output.
 #
 # Clock           Early       Late
-# clk_a        192.1647   220.1174
-# clk_otn      197.5662   224.6111
-# pclk         185.6744   211.2289
+# clk_a        189.8948   218.0691
+# clk_otn      194.8004   222.5222
+# pclk         187.7634   213.5957
 current_design romblon_psf
 create_clock -name clk_a -period 1000.0000 [get_ports {clk_a}]
 set_clock_uncertainty -setup 30.0000 clk_a
@@ -25,11 +25,11 @@ create_clock -name pclk -period 5000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 150.0000 pclk
 set_clock_uncertainty -hold 10.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 192.1647 -clock [get_clocks {clk_a}] -min -add_delay [get_ports {mb_credit \
+set_input_delay 189.8948 -clock [get_clocks {clk_a}] -min -add_delay [get_ports {mb_credit \
     mb_rate_ack}]
-set_input_delay 670.1174 -clock [get_clocks {clk_a}] -max -add_delay [get_ports {mb_credit \
+set_input_delay 668.0691 -clock [get_clocks {clk_a}] -max -add_delay [get_ports {mb_credit \
     mb_rate_ack}]
-set_input_delay 197.5662 -clock [get_clocks {clk_otn}] -min -add_delay [get_ports {otn_data[0] \
+set_input_delay 194.8004 -clock [get_clocks {clk_otn}] -min -add_delay [get_ports {otn_data[0] \
     otn_data[100] otn_data[101] otn_data[102] otn_data[103] otn_data[104] otn_data[105] otn_data[106] \
     otn_data[107] otn_data[108] otn_data[109] otn_data[10] otn_data[110] otn_data[111] otn_data[112] \
     otn_data[113] otn_data[114] otn_data[115] otn_data[116] otn_data[117] otn_data[118] otn_data[119] \
@@ -104,7 +104,7 @@ set_input_delay 197.5662 -clock [get_clocks {clk_otn}] -min -add_delay [get_port
     otn_data[88] otn_data[89] otn_data[8] otn_data[90] otn_data[91] otn_data[92] otn_data[93] \
     otn_data[94] otn_data[95] otn_data[96] otn_data[97] otn_data[98] otn_data[99] otn_data[9] \
     otn_tag[0] otn_tag[1] otn_tag[2] otn_tag[3] otn_tag[4] otn_tag[5] otn_tag[6] otn_tag[7] otn_valid}]
-set_input_delay 724.6111 -clock [get_clocks {clk_otn}] -max -add_delay [get_ports {otn_data[0] \
+set_input_delay 722.5222 -clock [get_clocks {clk_otn}] -max -add_delay [get_ports {otn_data[0] \
     otn_data[100] otn_data[101] otn_data[102] otn_data[103] otn_data[104] otn_data[105] otn_data[106] \
     otn_data[107] otn_data[108] otn_data[109] otn_data[10] otn_data[110] otn_data[111] otn_data[112] \
     otn_data[113] otn_data[114] otn_data[115] otn_data[116] otn_data[117] otn_data[118] otn_data[119] \
@@ -179,29 +179,29 @@ set_input_delay 724.6111 -clock [get_clocks {clk_otn}] -max -add_delay [get_port
     otn_data[88] otn_data[89] otn_data[8] otn_data[90] otn_data[91] otn_data[92] otn_data[93] \
     otn_data[94] otn_data[95] otn_data[96] otn_data[97] otn_data[98] otn_data[99] otn_data[9] \
     otn_tag[0] otn_tag[1] otn_tag[2] otn_tag[3] otn_tag[4] otn_tag[5] otn_tag[6] otn_tag[7] otn_valid}]
-set_input_delay 185.6744 -clock [get_clocks {pclk}] -min -add_delay [get_ports {paddr[0] paddr[10] \
+set_input_delay 187.7634 -clock [get_clocks {pclk}] -min -add_delay [get_ports {paddr[0] paddr[10] \
     paddr[11] paddr[1] paddr[2] paddr[3] paddr[4] paddr[5] paddr[6] paddr[7] paddr[8] paddr[9] \
     penable psel pwdata[0] pwdata[10] pwdata[11] pwdata[12] pwdata[13] pwdata[14] pwdata[15] \
     pwdata[16] pwdata[17] pwdata[18] pwdata[19] pwdata[1] pwdata[20] pwdata[21] pwdata[22] pwdata[23] \
     pwdata[24] pwdata[25] pwdata[26] pwdata[27] pwdata[28] pwdata[29] pwdata[2] pwdata[30] pwdata[31] \
     pwdata[3] pwdata[4] pwdata[5] pwdata[6] pwdata[7] pwdata[8] pwdata[9] pwrite}]
-set_input_delay 2211.2289 -clock [get_clocks {pclk}] -max -add_delay [get_ports {paddr[0] paddr[10] \
+set_input_delay 2213.5957 -clock [get_clocks {pclk}] -max -add_delay [get_ports {paddr[0] paddr[10] \
     paddr[11] paddr[1] paddr[2] paddr[3] paddr[4] paddr[5] paddr[6] paddr[7] paddr[8] paddr[9] \
     penable psel pwdata[0] pwdata[10] pwdata[11] pwdata[12] pwdata[13] pwdata[14] pwdata[15] \
     pwdata[16] pwdata[17] pwdata[18] pwdata[19] pwdata[1] pwdata[20] pwdata[21] pwdata[22] pwdata[23] \
     pwdata[24] pwdata[25] pwdata[26] pwdata[27] pwdata[28] pwdata[29] pwdata[2] pwdata[30] pwdata[31] \
     pwdata[3] pwdata[4] pwdata[5] pwdata[6] pwdata[7] pwdata[8] pwdata[9] pwrite}]
-set_output_delay -185.6744 -clock [get_clocks {pclk}] -min -add_delay [get_ports {irq prdata[0] \
+set_output_delay -187.7634 -clock [get_clocks {pclk}] -min -add_delay [get_ports {irq prdata[0] \
     prdata[10] prdata[11] prdata[12] prdata[13] prdata[14] prdata[15] prdata[16] prdata[17] \
     prdata[18] prdata[19] prdata[1] prdata[20] prdata[21] prdata[22] prdata[23] prdata[24] prdata[25] \
     prdata[26] prdata[27] prdata[28] prdata[29] prdata[2] prdata[30] prdata[31] prdata[3] prdata[4] \
     prdata[5] prdata[6] prdata[7] prdata[8] prdata[9] pready pslverr}]
-set_output_delay 1788.7711 -clock [get_clocks {pclk}] -max -add_delay [get_ports {irq prdata[0] \
+set_output_delay 1786.4043 -clock [get_clocks {pclk}] -max -add_delay [get_ports {irq prdata[0] \
     prdata[10] prdata[11] prdata[12] prdata[13] prdata[14] prdata[15] prdata[16] prdata[17] \
     prdata[18] prdata[19] prdata[1] prdata[20] prdata[21] prdata[22] prdata[23] prdata[24] prdata[25] \
     prdata[26] prdata[27] prdata[28] prdata[29] prdata[2] prdata[30] prdata[31] prdata[3] prdata[4] \
     prdata[5] prdata[6] prdata[7] prdata[8] prdata[9] pready pslverr}]
-set_output_delay -192.1647 -clock [get_clocks {clk_a}] -min -add_delay [get_ports {mb_data[0] \
+set_output_delay -189.8948 -clock [get_clocks {clk_a}] -min -add_delay [get_ports {mb_data[0] \
     mb_data[100] mb_data[101] mb_data[102] mb_data[103] mb_data[104] mb_data[105] mb_data[106] \
     mb_data[107] mb_data[108] mb_data[109] mb_data[10] mb_data[110] mb_data[111] mb_data[112] \
     mb_data[113] mb_data[114] mb_data[115] mb_data[116] mb_data[117] mb_data[118] mb_data[119] \
@@ -284,7 +284,7 @@ set_output_delay -192.1647 -clock [get_clocks {clk_a}] -min -add_delay [get_port
     mb_start[53] mb_start[54] mb_start[55] mb_start[56] mb_start[57] mb_start[58] mb_start[59] \
     mb_start[5] mb_start[60] mb_start[61] mb_start[62] mb_start[63] mb_start[6] mb_start[7] \
     mb_start[8] mb_start[9] mb_valid}]
-set_output_delay 179.8826 -clock [get_clocks {clk_a}] -max -add_delay [get_ports {mb_data[0] \
+set_output_delay 181.9309 -clock [get_clocks {clk_a}] -max -add_delay [get_ports {mb_data[0] \
     mb_data[100] mb_data[101] mb_data[102] mb_data[103] mb_data[104] mb_data[105] mb_data[106] \
     mb_data[107] mb_data[108] mb_data[109] mb_data[10] mb_data[110] mb_data[111] mb_data[112] \
     mb_data[113] mb_data[114] mb_data[115] mb_data[116] mb_data[117] mb_data[118] mb_data[119] \

@@ -5,22 +5,22 @@
 # later for an input and earlier for an output.
 #
 # Clock           Early       Late
-# scan_clk     195.1021   223.6239
+# scan_clk     193.1022   221.6375
 current_design romblon_psf
 create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 300.0000 scan_clk
 set_clock_uncertainty -hold 10.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {scan_in[0] \
+set_input_delay 193.1022 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {scan_in[0] \
     scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 2223.6239 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {scan_in[0] \
+set_input_delay 2221.6375 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {scan_in[0] \
     scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_output_delay -195.1021 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {scan_out[0] \
+set_output_delay -193.1022 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {scan_out[0] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay 1776.3761 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {scan_out[0] \
+set_output_delay 1778.3625 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {scan_out[0] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[1] \
     scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_max_delay -ignore_clock_latency\
