@@ -581,9 +581,10 @@ below.
      - open: no ceiling is set. The skew misses of r15 (77.7 ps) and r16
        (76.8 ps) had late ends that the balance does not pull back: the
        north half of the ``u_gearbox.high_clk`` group (389.3 ps routed,
-       359.3 ps at placement) and the SRAM read clocks (392.6 ps). The flow
-       after release 1.3 gives the read clocks a driver of their own, which
-       the group balance brings to the target (r18, 61.1 ps, not released)
+       359.3 ps at placement) and the SRAM read clocks (392.6 ps). Release
+       1.4 gives the read clocks a driver of their own, which the group
+       balance brings to the target, and meets the skew target without a
+       ceiling (r19, 58.5 ps at SS)
    * - R4
      - The leaf balance works on the slow corner alone, but the worst skew
        is at FF (58.5 ps in FUNC_LO, against 49.7 ps at SS in every mode).

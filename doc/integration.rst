@@ -602,8 +602,9 @@ Timing models                   new values (section 12.2)
 12.2 Views
 ----------
 
-The views of release 1.3 are in ``views/``, and ``make views-compare``
-compares them with those of release 1.2 in ``views/1.2/``. No arc of a scan
+The views of release 1.3 are in ``views/1.3/``. In run r16, ``make
+views-compare`` compared them with those of release 1.2 in
+``views/1.2/``. No arc of a scan
 port moved to another clock. The placement and the tree are new, so the
 port arcs moved by up to 128.5 ps at SS, the most on the setup of
 ``scan_in`` to the core clocks. Of the functional ports, the setup of
@@ -635,3 +636,66 @@ Spare cells                        440 in 44        440 in 44
 =================================  ===============  ===============
 
 The VSS drop lies 0.02 points above the block's 2.2% share of section 4.2.
+
+13 Release 1.4
+==============
+
+13.1 Change
+-----------
+
+Release 1.4 has the RTL, outline, pins, pin order and LEF of release 1.3
+and is a new layout of it with a new flow (run r19). The
+chip and its software see no change of function, registers, reset rules or
+scan chain lengths. What changed is listed below.
+
+==============================  ==================================================
+Item                            Release 1.4 against 1.3
+==============================  ==================================================
+SRAM read clocks                on one driver in the middle of the SRAM array
+                                (Romblon-PSF Frame Builder Slice, section 11.3)
+Far clock sink                  a sink more than 50 um from its clock driver gets
+                                a driver of its own (section 11.5)
+Clock slew at TT                45.19 ps, where 1.3 had 42.8 ps; at most 60 ps
+Skew at SS                      58.5 ps, where 1.3 had 76.8 ps
+Hold cells                      1,784, where 1.3 had 1,580
+Timing models                   new values (section 13.2)
+==============================  ==================================================
+
+13.2 Views
+----------
+
+The views of release 1.4 are in ``views/``, and ``make views-compare``
+compares them with those of release 1.3 in ``views/1.3/``. The placement
+and the tree are new, so the port arcs moved by up to 182.5 ps at SS, the
+most on the setup of ``scan_in`` to ``scan_clk`` in SHIFT. Of the
+functional ports, the setup of ``pwdata`` moved most (-131.2 ps), then the
+setup of ``otn_data`` (+120.1 ps). The setup of ``mb_rate_ack`` moved by
++87.0 ps and its hold by -71.5 ps, as the flop that samples it now has a
+clock driver of its own. The latest clock tree path of ``clk_a`` in
+FUNC_HI is 25.6 ps shorter at SS (367.1 ps against 392.7 ps). These
+figures come from ``make views-compare`` on the views of r19. The sign-off
+of release 1.4 meets every port budget of the interface sheet in every
+mode, so a chip that meets those budgets needs no change.
+
+13.3 Sign-off
+-------------
+
+Release 1.4 is signed off with ``signoff/romblon_psf.toml`` in run r19.
+Its figures that the chip sees are listed below beside those of release
+1.3 (r16).
+
+=================================  ===============  ===============
+Figure                             1.3 (r16)        1.4 (r19)
+=================================  ===============  ===============
+Setup, FUNC_HI at SS               +70.7 ps         +45.2 ps
+Hold, every mode at FF             +8.9 ps          +10.0 ps
+Static IR drop, VDD and VSS        1.63%, 2.22%     1.57%, 2.10%
+Power, FUNC_HI workload (TT)       84.7 mW          84.7 mW
+Placed standard cells              46,864           47,041
+Standard-cell area                 6,036.9 um2      6,053.8 um2
+Shift cycles for one pattern       406              406
+Spare cells                        440 in 44        440 in 44
+                                   groups           groups
+=================================  ===============  ===============
+
+The VSS drop lies inside the block's 2.2% share of section 4.2.

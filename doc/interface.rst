@@ -585,26 +585,26 @@ same pins.
 
 The mean arrival at the block's sinks from each clock port is given below
 for every mode and corner, from run r10 for release 1.1, run r13 for
-release 1.2 and run r16 for release 1.3. The figures of release 1.0 (run
-r08) are within 0.6 ps of those of 1.1. In each functional mode the clock
-that is not selected reaches only its own select branch in the core clock
-multiplexer. The target is 350 +/- 35 ps at SS, and the skew over all
+release 1.2, run r16 for release 1.3 and run r19 for release 1.4. The
+figures of release 1.0 (run r08) are within 0.6 ps of those of 1.1. In
+each functional mode the clock that is not selected reaches only its own
+select branch in the core clock multiplexer. The target is 350 +/- 35 ps at SS, and the skew over all
 sinks of a mode is at most 80 ps.
 
-========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Mode      Clock     Sinks                   SS 1.1      SS 1.2      SS 1.3      FF 1.1      FF 1.2      FF 1.3
-========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
-FUNC_HI   clk_a     core                    351.9       342.7       337.8       213.7       207.8       206.2
-FUNC_HI   clk_b     select branch           361.8       345.2       378.6       203.2       193.9       209.5
-FUNC_HI   clk_otn   ingress, buffer write   344.6       350.9       354.9       207.0       209.4       211.0
-FUNC_HI   pclk      APB registers           346.3       338.6       347.1       198.2       194.5       198.4
-FUNC_LO   clk_b     core                    351.4       343.3       338.9       213.6       208.2       206.9
-FUNC_LO   clk_a     select branch           363.0       358.4       361.3       202.2       201.5       202.8
-FUNC_LO   clk_otn   ingress, buffer write   344.6       350.9       354.9       207.0       209.4       211.0
-FUNC_LO   pclk      APB registers           346.3       338.6       347.1       198.2       194.5       198.4
-SHIFT     scan_clk  all sinks of all trees  354.6       348.4       344.6       215.0       210.7       209.4
-CAPTURE   scan_clk  all sinks of all trees  354.6       348.4       344.6       215.0       210.7       209.4
-========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========
+========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode      Clock     Sinks                   SS 1.1      SS 1.2      SS 1.3      SS 1.4      FF 1.1      FF 1.2      FF 1.3      FF 1.4
+========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+FUNC_HI   clk_a     core                    351.9       342.7       337.8       336.4       213.7       207.8       206.2       204.0
+FUNC_HI   clk_b     select branch           361.8       345.2       378.6       362.3       203.2       193.9       209.5       202.0
+FUNC_HI   clk_otn   ingress, buffer write   344.6       350.9       354.9       350.6       207.0       209.4       211.0       208.6
+FUNC_HI   pclk      APB registers           346.3       338.6       347.1       351.7       198.2       194.5       198.4       200.6
+FUNC_LO   clk_b     core                    351.4       343.3       338.9       338.1       213.6       208.2       206.9       205.0
+FUNC_LO   clk_a     select branch           363.0       358.4       361.3       368.5       202.2       201.5       202.8       206.2
+FUNC_LO   clk_otn   ingress, buffer write   344.6       350.9       354.9       350.6       207.0       209.4       211.0       208.6
+FUNC_LO   pclk      APB registers           346.3       338.6       347.1       351.7       198.2       194.5       198.4       200.6
+SHIFT     scan_clk  all sinks of all trees  354.6       348.4       344.6       343.2       215.0       210.7       209.4       207.4
+CAPTURE   scan_clk  all sinks of all trees  354.6       348.4       344.6       343.2       215.0       210.7       209.4       207.4
+========  ========  ======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 All figures are in ps.
 
@@ -673,13 +673,14 @@ release 1.0, since its ECO adds no flip-flop. Release 1.2 (r13) cuts one
 list of the flops of all roots into 16 chains that differ by at most one
 flop, with four lockup latches where a chain passes from one root to the
 next, and release 1.3 (r16) does the same with the seven flops that its
-mends add.
+mends add. Release 1.4 (r19) stitches the same flops again in its new
+layout.
 
-========================  ==================  ==================  ==================
-Figure                    1.0 and 1.1 (r08)   1.2 (r13)           1.3 (r16)
-========================  ==================  ==================  ==================
-Scan flops in all chains  6,481               6,481               6,488
-Longest chain             503                 406                 406
-Shortest chain            7                   405                 405
-Lockup latches            0                   4                   4
-========================  ==================  ==================  ==================
+========================  ==================  ==================  ==================  ==================
+Figure                    1.0 and 1.1 (r08)   1.2 (r13)           1.3 (r16)           1.4 (r19)
+========================  ==================  ==================  ==================  ==================
+Scan flops in all chains  6,481               6,481               6,488               6,488
+Longest chain             503                 406                 406                 406
+Shortest chain            7                   405                 405                 405
+Lockup latches            0                   4                   4                   4
+========================  ==================  ==================  ==================  ==================

@@ -970,9 +970,9 @@ The SRAM clock pins hang on the register trees: ``rclk`` on the core tree and
 ``wclk`` on the ``clk_otn`` tree, balanced with the flops. Each pin has a
 BUFx16f of its own beside it. Up to release 1.3 the eight ``rclk`` buffers
 hang on a level of the free core tree, shared with its leaves across the
-array, and arrive up to 43 ps after the target once routed. The flow after
-release 1.3 hangs them on one driver in the middle of the SRAM array, below
-the core root OR gate, which the balance treats as a group of its own. The
+array, and arrive up to 43 ps after the target once routed. From release
+1.4 on they hang on one driver in the middle of the SRAM array, below the
+core root OR gate, which the balance treats as a group of its own. The
 macro requires
 50 ps of hold at each input (estimate, typical view only). This is met with
 delay cells on the 640 timed SRAM inputs (80 per macro), and not by clocking
@@ -1005,6 +1005,14 @@ measures:
   so that the branch below keeps its timing.
 * The SRAM clock buffers are BUFx16f, where release 1.1 had BUFx12f, to
   bring the read clock pins closer to the flops.
+
+From release 1.4 on, a sink that the tree builder leaves more than 50 um
+(Manhattan) from its clock driver is moved onto a BUFx12 of its own beside
+that driver, on the driver's input net, so that its long wire carries no
+other load. In the layout of release 1.4 (run r19) this is one flop of
+the free core tree, ``u_core_control.u_rate_ack_sync.stage_q[0]``, 78 um
+from its leaf buffer. Without its own driver, its clock slew at TT was
+60.88 ps against the 60 ps limit (run r18).
 
 The tree builder inserts no dummy loads and clusters up to 20 sinks within
 40 um. In release 1.1 its own search chose clusters of 10 to 20, and its
@@ -1511,5 +1519,31 @@ Hold cells on scan inputs       <= 50        55           39
 Scan chain length               405 or 406   405 and 406  405 and 406
 Power, FUNC_HI workload         <= 89.0 mW   84.56 mW     84.74 mW
 Standard-cell area              <= 6,300     6,023.7      6,036.9
+                                um2          um2          um2
+==============================  ===========  ===========  ===========
+
+18 Release 1.4
+==============
+
+Release 1.4 keeps the RTL, outline, pins and targets of release 1.3 and is
+a new layout of it. The flow gives the SRAM read clocks a driver of their
+own (section 11.3) and a clock sink far from its driver a driver of its
+own (section 11.5), routes the ECO through overflow and repeats an ECO
+round while hold at FF is under 7 ps. The release run r19 gave the figures
+below against the targets of section 16. It meets the skew target, which
+release 1.3 missed, and misses the hold cell target by more than release
+1.3 did.
+
+==============================  ===========  ===========  ===========
+Figure                          1.2 target   1.3 (r16)    1.4 (r19)
+==============================  ===========  ===========  ===========
+Setup at SS, FUNC_HI            >= +10 ps    +70.7 ps     +45.2 ps
+Hold, every mode and corner     >= +6.8 ps   +8.9 ps      +10.0 ps
+Clock skew                      <= 72 ps     76.8 ps      58.5 ps
+Hold cells                      <= 1,450     1,580        1,784
+Hold cells on scan inputs       <= 50        39           41
+Scan chain length               405 or 406   405 and 406  405 and 406
+Power, FUNC_HI workload         <= 89.0 mW   84.74 mW     84.70 mW
+Standard-cell area              <= 6,300     6,036.9      6,053.8
                                 um2          um2          um2
 ==============================  ===========  ===========  ===========

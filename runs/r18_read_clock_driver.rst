@@ -73,11 +73,12 @@ failed:
            fail slew/FUNC_HI/TT: 60.88 ps (at most 60),
            u_core_control.u_rate_ack_sync.stage_q[0]$_DFF_P_/CLK; 1 of 6508 pins over
 
-The same pin fails in the other three modes. It is the one sink of
-``clkbuf_2_3_0_clock_core_free_clk``, a level-2 buffer of the free core
-tree, which was the early end of the skew in the rebuild of r17 (315.8 ps).
-The leaf balance gives a sink on a branch buffer delay when it is early, and
-this one was not, so nothing buffers its long wire. The figures that passed
+The same pin fails in the other three modes. The flop hangs on
+``clkbuf_leaf_12_clock_core_free_clk``, a leaf buffer below the level-2
+buffer ``clkbuf_2_3_0_clock_core_free_clk`` of the free core tree, 78 um
+from it, as the tree database of the same flow rebuilt in r19 shows
+(``runs/r19_release_1_4.rst``, section 2). The leaf balance adds delay only
+ahead of early leaves, so nothing shortened its long wire. The figures that passed
 are listed below beside those of release 1.3.
 
 =====================================  ============  ============
@@ -125,8 +126,8 @@ clocks arrive at 322.4 to 328.6 ps. The LEF equals that of release 1.3.
 5 Not Run or Not Met
 ====================
 
-* The clock slew of one pin fails ``signoff``. The fix, a buffer for a lone
-  sink on a branch net or a slew bound in the leaf balance, was not made.
+* The clock slew of one pin fails ``signoff``. The fix, a driver of its
+  own for a sink far from its driver, was made in r19.
 * Hold cells 1,537 against 1,450. The ingress hold at global routing
   (section 3 of the r17 record) is not explained.
 * ``make scan-cases`` and the release bars were not run.

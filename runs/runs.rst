@@ -32,6 +32,7 @@ r15    97db84c, 2a6bf66     first layout    +37.8     0       +9.3      0       
 r16    d43cd01, 3031bff     release 1.3     +70.7     0       +8.9      0           0      6,037 um2
 r17    db155f5              ECO stopped     +58.4     0       -0.6      ECO route   n/a    not measured
 r18    a55dc8e, f10712b     ECO, sign-off   +48.3     0       +10.1     see record  0      6,030 um2
+r19    a4ca323, 095e913     release 1.4     +45.2     0       +10.0     0           0      6,054 um2
 =====  ===================  ==============  ========  ======  ========  ==========  =====  ============
 
 r01 compared the three settings of ``BOUNDARIES`` in synthesis and set it to
@@ -102,3 +103,9 @@ r18 laid out the RTL of 1.3 with that flow from an empty build folder. It
 meets the skew target and the block's VSS share, misses the hold cell
 target, and its sign-off failed on the clock slew of one pin at TT, so it
 is no release.
+
+r19 is the release run of 1.4. The tree stage gives a clock sink more than
+50 um from its driver a driver of its own, which cleared the clock slew
+failure of r18 (45.19 ps at TT). Its sign-off with the release bars passed,
+it meets the skew and VSS share targets, and it misses the hold cell target
+by more than r16 did.
