@@ -245,13 +245,10 @@ estimate_parasitics -placement
 
 # A sink that the builder left far from its driver, at the end of a long
 # wire, gets a driver of its own: a clock buffer beside the old driver, on
-# the old driver's input net. The long wire then carries no other load, and
-# the sink's edge is about as early as before. In r18 the one flop of the
-# free core tree in the east of the block hung 78 um from its leaf buffer
-# and reached 60.88 ps of slew at TT against the 60 ps limit; the next
-# sinks lay within 42 um. A buffer beside the flop or halfway along the
-# wire met the slew but made the flop 31 or 47 ps later, after every other
-# sink, at placement.
+# the old driver's input net. The long wire then carries no other load, so
+# the edge at the sink is faster, and the sink's arrival stays about as
+# early as before. A buffer near the sink would see
+# the slow edge of the whole wire at its input and make the sink late.
 set far_sinks 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
