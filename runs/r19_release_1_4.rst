@@ -179,6 +179,11 @@ lists. The record check compares the run with ``runs/signoff.csv`` and
 passed, so a run of ``make signoff`` on this commit is held to r19's
 figures.
 
+Commit 41a10d6, after this run, shortened the comment above the far
+sink rule in ``flow/4_cts.tcl`` and changed no command. Since the stamps
+hash the content of a stage's inputs, the flow on that commit runs again
+from the tree stage on r19's build folder; that run was not made.
+
 8 Not Run or Not Met
 ====================
 
