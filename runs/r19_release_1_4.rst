@@ -181,8 +181,9 @@ figures.
 
 Commit 41a10d6, after this run, shortened the comment above the far
 sink rule in ``flow/4_cts.tcl`` and changed no command. Since the stamps
-hash the content of a stage's inputs, the flow on that commit runs again
-from the tree stage on r19's build folder; that run was not made.
+hash the content of a stage's inputs, ``make eco views`` on 6bba14a ran the
+tree stage again on a copy of r19's build folder (262 s). Its database
+equals r19's in content, so every later stage was found up to date.
 
 8 Not Run or Not Met
 ====================
